@@ -1,6 +1,6 @@
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/common/stages.mk
 
-.PHONY: synth-lane floorplan-lane place-lane check-lane check-final-lane cts-lane grt-lane route-lane finish-lane abstract-lane drc-lane synth-top floorplan-top place-top check-top check-final-top cts-top grt-top route-top finish-top drc-top
+.PHONY: synth-lane floorplan-lane place-lane check-lane check-final-lane cts-lane grt-lane route-lane finish-lane abstract-lane drc-lane drc-probe synth-top floorplan-top place-top check-top check-final-top cts-top grt-top route-top finish-top drc-top
 
 synth-lane: kit
 	$(LEVEL_MAKE) LEVEL=lane synth
@@ -24,6 +24,8 @@ abstract-lane: kit
 	$(LEVEL_MAKE) LEVEL=lane abstract
 drc-lane: kit
 	$(LEVEL_MAKE) LEVEL=lane drc
+drc-probe: kit
+	$(LEVEL_MAKE) LEVEL=lane drc-probe
 
 synth-top: kit synth-lane
 	$(LEVEL_MAKE) LEVEL=top synth

@@ -33,7 +33,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place check cts grt route finish abstract drc FORCE
+.PHONY: synth floorplan place check cts grt route finish abstract drc drc-probe FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -195,22 +195,34 @@ $(OUT)/$(DESIGN_NAME).lef: $(OUT)/stamps/abstract.sum
 	$(foreach corner,ss tt ff,LIB_CORNER=$(corner) VIEW_SDC=$(OUT)/views.sdc VIEW_SPEF=$(call VIEW_SPEF,$(corner)) \
 	    $(pnr_command) -log $(OUT)/abstract_$(corner).log flow/common/abstract.tcl > /dev/null || { tail -20 $(OUT)/abstract_$(corner).log; exit 1; };)
 
-# design rules of the whole layout, by the flow's own deck at DRC_THREADS
+# design rules of the whole layout, by the flow's own deck, in tiles of at most DRC_TILE um run DRC_JOBS at a
+# time (flow/common/drc_tiles.py sets the tiles' borders from the deck's rules)
 # The stage fails on a marker of any rule that unchanged kit cells and supply grids do not break.
 DRC_GDS ?= $(OUT)/6_final.gds
 DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
-DRC_THREADS ?= 4
-DRC_INPUTS = $(DRC_GDS) $(DRC_DECK) flow/common/drc_stock.txt flow/common/drc_summary.py
+DRC_TILE ?= 55
+DRC_LATCHUP_TILE ?= 55
+DRC_JOBS ?= 12
+DRC_LATCHUP_JOBS ?= 6
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_INPUTS = $(DRC_GDS) $(DRC_DECK) flow/common/drc_stock.txt flow/common/drc_summary.py flow/common/drc_tiles.py
 $(OUT)/stamps/drc.sum: FORCE | $(DRC_GDS)
-	$(call content_sum,$(DRC_INPUTS),DRC_THREADS=$(DRC_THREADS))
+	$(call content_sum,$(DRC_INPUTS),DRC_TILE=$(DRC_TILE) DRC_LATCHUP_TILE=$(DRC_LATCHUP_TILE))
 
 $(REPORTS_DIR)/6_drc_summary.txt: $(OUT)/stamps/drc.sum
 	@mkdir -p $(REPORTS_DIR)
-	rm -f $(REPORTS_DIR)/6_drc.lyrdb
-	sed 's/^threads([0-9]*)\r*$$/threads($(DRC_THREADS))/' $(DRC_DECK) > $(OUT)/6_drc_deck.lydrc
-	@grep -q '^threads($(DRC_THREADS))$$' $(OUT)/6_drc_deck.lydrc || { echo "drc: the deck sets no thread count"; exit 1; }
-	/usr/bin/time -f 'drc: %e s, %M kB' klayout -b -r $(OUT)/6_drc_deck.lydrc -rd in_gds=$(abspath $(DRC_GDS)) \
-	    -rd report_file=$(abspath $(REPORTS_DIR))/6_drc.lyrdb > $(OUT)/6_drc.log 2>&1 || { tail -20 $(OUT)/6_drc.log; exit 1; }
-	@tail -1 $(OUT)/6_drc.log
+	rm -f $(REPORTS_DIR)/6_drc.lyrdb $@
+	$(KLAYOUT_PYTHON) flow/common/drc_tiles.py --gds $(DRC_GDS) --deck $(DRC_DECK) --out $(OUT)/drc_tiles \
+	    --report $(REPORTS_DIR)/6_drc.lyrdb --tile $(DRC_TILE) --latchup-tile $(DRC_LATCHUP_TILE) \
+	    --jobs $(DRC_JOBS) --latchup-jobs $(DRC_LATCHUP_JOBS) \
+	    > $(OUT)/6_drc.log 2>&1 \
+	    || { tail -20 $(OUT)/6_drc.log; exit 1; }
+	@grep -E '^drc tiles: [^t]' $(OUT)/6_drc.log | tail -2
 	python3 flow/common/drc_summary.py $(REPORTS_DIR)/6_drc.lyrdb flow/common/drc_stock.txt > $@.log 2>&1; \
 	status=$$?; cat $@.log; if [ $$status -eq 0 ]; then mv $@.log $@; else exit 1; fi
+
+# the tiling on a cut of the layout with two added M2 area errors, one across a tile edge: tiled and whole
+# runs must agree, each added error must be counted once, and the summary must fail on them
+drc-probe: | $(DRC_GDS)
+	$(KLAYOUT_PYTHON) flow/common/drc_probe.py --gds $(DRC_GDS) --deck $(DRC_DECK) --stock flow/common/drc_stock.txt \
+	    --out $(OUT)/drc_probe --window 40,30,64,46 --tile 8 --latchup-tile 12 --jobs 6 --latchup-jobs 2
