@@ -79,6 +79,43 @@ proc carriers {lane pin} {
     return $found
 }
 
+# the port references in a table's header: {clock {pin early late}}
+proc references {path} {
+    set found {}
+    foreach line [lines $path] {
+        if {[regexp {^# reference (\S+) (\S+) (\S+) (\S+)$} $line -> clock pin early late]} {
+            dict set found $clock [list $pin $early $late]
+        }
+    }
+    return $found
+}
+
+# at_mean_arrival as the constraints call it; in the flat run the reference is the hier run's pin
+proc port_reference {view handed clock} {
+    set words [measured_reference $clock]
+    set name [dict get $words -clock]
+    if {$view eq "flat"} {
+        if {![dict exists $handed $name]} { error "boundary timing: the hier table names no reference for $name" }
+        set pin [lindex [dict get $handed $name] 0]
+        dict unset words -reference_pin
+        if {$pin ne "-"} {
+            set found [get_pins -quiet $pin]
+            if {[llength $found] != 1} { error "boundary timing: no reference pin $pin" }
+            dict set words -reference_pin $found
+        }
+    }
+    dict set ::port_references $name [expr {[dict exists $words -reference_pin] ? [get_full_name [dict get $words -reference_pin]] : "-"}]
+    return $words
+}
+
+# The constraints source the sign-off's at_mean_arrival afresh, so it is wrapped again after every source.
+proc wrap_reference {view handed args} {
+    if {[info procs ::at_mean_arrival] eq ""} return
+    if {[info commands ::measured_reference] ne ""} { rename ::measured_reference "" }
+    rename ::at_mean_arrival ::measured_reference
+    interp alias {} ::at_mean_arrival {} port_reference $view $handed
+}
+
 # one view, mode and corner: the worst setup and hold slack through every lane pin
 proc collect {} {
     set view [setting BOUNDARY_VIEW]
@@ -104,6 +141,13 @@ proc collect {} {
         if {[llength [get_cells -quiet $lane]] != 1} { error "boundary timing: no instance $lane" }
     }
 
+    # Port delays count from the register nearest the tree's mean clock arrival. The hier run finds it among the
+    # top's registers only and the flat run among the lanes' as well, which moves the port budgets. The flat
+    # run takes the hier run's pin instead, a register of the top on the same clock tree in both runs.
+    set ::port_references {}
+    set handed [expr {$view eq "flat" ? [references [existing [setting BOUNDARY_REFERENCE]]] : {}}]
+    set hook [list wrap_reference $view $handed]
+
     # parasitics again after the constraints' loads, with the clocks propagated on the built tree
     set top_spef [existing [setting BOUNDARY_TOP_SPEF]]
     set lane_spef [expr {$view eq "flat" ? [existing [setting BOUNDARY_LANE_SPEF]] : ""}]
@@ -116,7 +160,9 @@ proc collect {} {
         }
         if {$pass eq "constraints"} {
             set ::clock_tree_built 1
+            trace add execution source leave $hook
             read_sdc [existing [setting BOUNDARY_SDC]]
+            trace remove execution source leave $hook
             set_propagated_clock [all_clocks]
         }
     }
@@ -131,6 +177,11 @@ proc collect {} {
     file mkdir [file dirname $table]
     set channel [open $table.part w]
     puts $channel "# view $view mode [setting BOUNDARY_MODE] corner [setting BOUNDARY_CORNER] setup [slack_text $setup] hold [slack_text $hold]"
+    dict for {clock pin} $::port_references {
+        set arrival [expr {$pin eq "-" ? "- -" : [lmap side {min max} { slack_text [get_property [get_pins $pin] arrival_${side}_rise] }]}]
+        puts $channel "# reference $clock $pin [join $arrival]"
+        puts "boundary timing reference $clock: $pin, rise at [join $arrival :] ps"
+    }
     set count 0
     foreach lane $lanes {
         foreach pin [get_pins $lane/*] {
@@ -179,12 +230,25 @@ proc compare {} {
     set differences {}
     set unmatched {}
     set summary {}
+    set anchors {}
     foreach mode [setting BOUNDARY_MODES] {
         foreach corner [setting BOUNDARY_CORNERS] {
             set hier [read_table $folder/hier_${mode}_$corner.tsv]
             set flat [read_table $folder/flat_${mode}_$corner.tsv]
             if {[lsort [dict keys $hier]] ne [lsort [dict keys $flat]]} {
                 error "boundary timing: $mode $corner: the two views list different lane pins"
+            }
+            set hier_reference [references $folder/hier_${mode}_$corner.tsv]
+            set flat_reference [references $folder/flat_${mode}_$corner.tsv]
+            if {[lsort [dict keys $hier_reference]] ne [lsort [dict keys $flat_reference]]} {
+                error "boundary timing: $mode $corner: the two views name references for different clocks"
+            }
+            dict for {clock row} $hier_reference {
+                set other [dict get $flat_reference $clock]
+                if {[lindex $row 0] ne [lindex $other 0]} {
+                    error "boundary timing: $mode $corner: the port delays on $clock count from [lindex $row 0] in the hier view and from [lindex $other 0] in the flat one"
+                }
+                lappend anchors [list $mode $corner $clock [lindex $row 0] [join [lrange $row 1 2] :] [join [lrange $other 1 2] :]]
             }
             foreach check {setup hold} field {2 3} {
                 set counts [lrepeat [expr {[llength $edges] + 1}] 0]
@@ -223,6 +287,12 @@ proc compare {} {
         set line [format "%-6s %-6s %-6s %6d" $mode $corner $check $timed]
         foreach count $counts { append line [format " %8d" $count] }
         puts $channel $line
+    }
+    puts $channel ""
+    puts $channel "port delay references, rise arrival early:late (ps)"
+    puts $channel [format "%-6s %-6s %-8s %-64s %15s %15s" mode corner clock pin hier flat]
+    foreach row $anchors {
+        puts $channel [format "%-6s %-6s %-8s %-64s %15s %15s" {*}$row]
     }
     puts $channel ""
     puts $channel "largest differences"

@@ -149,9 +149,13 @@ $(CHECKS_DIR)/liberty/%.list: build/kit/lists/%.list
 	@mv $@.part $@
 
 # one table a view, mode and corner, in a session of its own; with make -j, several at once
-BOUNDARY_TABLES = $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),\
-  $(foreach view,hier flat,$(BOUNDARY_DIR)/$(view)_$(mode)_$(corner).tsv)))
+# The flat session counts the port delays from the register that the hier session chose, so it waits for the
+# hier table, and the hier sessions are listed first.
+BOUNDARY_TABLES = $(foreach view,hier flat,$(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),\
+  $(BOUNDARY_DIR)/$(view)_$(mode)_$(corner).tsv)))
 boundary_field = $(word $(1),$(subst _, ,$(basename $(notdir $(2)))))
+$(foreach table,$(filter $(BOUNDARY_DIR)/flat_%,$(BOUNDARY_TABLES)),\
+  $(eval $(table): $(patsubst $(BOUNDARY_DIR)/flat_%,$(BOUNDARY_DIR)/hier_%,$(table))))
 
 $(BOUNDARY_DIR)/%.tsv: FORCE $(foreach corner,$(BOUNDARY_CORNERS),$(CHECKS_DIR)/liberty/$(corner).list)
 	@rm -f $@
@@ -161,8 +165,8 @@ $(BOUNDARY_DIR)/%.tsv: FORCE $(foreach corner,$(BOUNDARY_CORNERS),$(CHECKS_DIR)/
 	  BOUNDARY_LANE_LIB=$(BOUNDARY_LANE_VIEWS)/txd_lane_$(call boundary_field,3,$@).lib BOUNDARY_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  BOUNDARY_TOP_NETLIST=$(FLAT_TOP_NETLIST) BOUNDARY_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(BOUNDARY_SPEF_$(call boundary_field,3,$@)) \
 	  BOUNDARY_LANE_SPEF=$(FLAT_LANE_PARASITICS)/$(BOUNDARY_SPEF_$(call boundary_field,3,$@)) BOUNDARY_THREADS=$(BOUNDARY_THREADS) \
-	  BOUNDARY_TABLE=$@ $(BOUNDARY_TOOL) scripts/boundary_timing.tcl > $(basename $@).log 2>&1; \
-	  status=$$?; grep -E '^boundary timing|^Error' $(basename $@).log | tail -2; exit $$status
+	  BOUNDARY_REFERENCE=$(filter $(BOUNDARY_DIR)/hier_%,$^) BOUNDARY_TABLE=$@ $(BOUNDARY_TOOL) scripts/boundary_timing.tcl > $(basename $@).log 2>&1; \
+	  status=$$?; grep -E '^boundary timing|^Error' $(basename $@).log | tail -4; exit $$status
 
 # the tables are compared even where a session failed, so that every missing one is named
 boundary-timing:
