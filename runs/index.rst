@@ -139,6 +139,25 @@ Runs
      - 0
      - 0
      - SIGNOFF PASS on both levels
+   * - Lane views against flat timing, one port-budget reference in both sessions
+       (``boundary-timing.rst``)
+     - both
+     - own check
+     - largest difference 3.65 ps
+     -
+     -
+     -
+     -
+     - pass, 1,212 pins in both modes at SS and FF
+   * - Clock skew of the top by register group (``top-clock-skew.rst``)
+     - top
+     - analysis
+     - 91.6 ps skew SS, 55.0 ps FF
+     -
+     -
+     -
+     -
+     - 7,556 registers
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``.

@@ -152,3 +152,33 @@ spine-stages:
 
 power-summary:
 	python3 scripts/analysis/power.py --signoff $(SIGNOFF_DIR) --out $(ANALYSIS_DIR)/power/power.json
+
+# the top's clock sinks by module, clock gate and place, with the hold buffers and setup slack that the skew costs
+.PHONY: clock-skew
+SKEW_DIR ?= $(ANALYSIS_DIR)/skew
+SKEW_CORNERS ?= ss ff
+SKEW_ESTIMATE_LAYOUT ?= build/txd_top/4_cts.odb
+
+skew_run = ANALYSIS_CORNER=$(1) ANALYSIS_DESIGN=txd_top ANALYSIS_LIB_LIST=$(ANALYSIS_DIR)/lists/$(1).list \
+  ANALYSIS_MACRO_LIBS="$(call clock_libs_top,top,$(1))" ANALYSIS_NETLIST=$(clock_netlist_top) \
+  ANALYSIS_SPEF=$(call clock_spef_top,top,$(1)) ANALYSIS_SDC=constraints/txd_top_func.sdc \
+  SKEW_SINKS_OUT=$(SKEW_DIR)/$(1)_sinks.tsv SKEW_TREE_OUT=$(SKEW_DIR)/$(1)_tree.tsv \
+  SKEW_SETUP_OUT=$(SKEW_DIR)/$(1)_setup.tsv SKEW_HOLD_OUT=$(SKEW_DIR)/$(1)_hold.tsv \
+  $(ANALYSIS_STA) scripts/analysis/clock_groups.tcl > $(SKEW_DIR)/$(1).log 2>&1; \
+  grep -q '^clock groups: $(1) done' $(SKEW_DIR)/$(1).log || { grep -v 1212 $(SKEW_DIR)/$(1).log | tail -5; exit 1; }; \
+  grep '^clock groups' $(SKEW_DIR)/$(1).log;
+
+# a placement estimate of the tree as built, and of the same tree with the macros' clock buffers taken off it
+SKEW_DETACH ?= clkbuf_u_*
+skew_estimate = ANALYSIS_LIB_LIST=$(ANALYSIS_DIR)/lists/ss.list ANALYSIS_MACRO_LIBS="$(call clock_libs_top,top,ss)" \
+  ANALYSIS_SDC=constraints/txd_top_func.sdc PLATFORM_DIR=$(KIT_DIR)/asap7 ESTIMATE_LAYOUT=$(SKEW_ESTIMATE_LAYOUT) \
+  ESTIMATE_DETACH="$(2)" ESTIMATE_OUT=$(SKEW_DIR)/$(1).tsv $(ANALYSIS_ODB) scripts/analysis/clock_estimate.tcl \
+  > $(SKEW_DIR)/$(1).log 2>&1; \
+  grep '^clock estimate: .* done' $(SKEW_DIR)/$(1).log || { grep -v 1212 $(SKEW_DIR)/$(1).log | tail -5; exit 1; };
+
+clock-skew: $(foreach corner,$(SKEW_CORNERS),$(ANALYSIS_DIR)/lists/$(corner).list)
+	@mkdir -p $(SKEW_DIR)
+	@$(foreach corner,$(SKEW_CORNERS),$(call skew_run,$(corner)))
+	@$(call skew_estimate,estimate,) $(call skew_estimate,estimate_detached,$(SKEW_DETACH))
+	python3 scripts/analysis/clock_groups.py --dir $(SKEW_DIR) --def $(SIGNOFF_DIR)/txd_top/layout/final.def \
+	  --netlist $(clock_netlist_top) --estimate $(SKEW_DIR)/estimate.tsv --detached $(SKEW_DIR)/estimate_detached.tsv
