@@ -54,10 +54,14 @@ views:
 	python3 scripts/handoff/manifest.py judged --report $(SIGNOFF_RUN)/report.json --require $(FINAL)/6_final.def \
 	    $(addprefix --file ,$(FINAL)/6_final.gds $(BLOCK_VIEWS) $(BLOCK_CORNER_VIEWS) $(ADDITIONAL_GDS) \
 	    $(foreach mode,$(MODES),constraints/$(DESIGN_NAME)_$(mode).sdc))
-	for corner in $(CORNERS); do \
-	    cp $(SIGNOFF_RUN)/parasitics/$${corner^^}.spef $(STEM)_$$corner.spef || exit 1; \
-	    $(call record,$(STEM)_$$corner.spef,signoff $(DESIGN_NAME)) \
+# The kit has one set of RC rules, so sign-off extracts once and writes that SPEF under each corner's
+# name. One file is handed off for every corner; the copies must agree but for the date line.
+	for corner in TT FF; do \
+	    cmp -s <(grep -v '^\*DATE ' $(SIGNOFF_RUN)/parasitics/SS.spef) <(grep -v '^\*DATE ' $(SIGNOFF_RUN)/parasitics/$$corner.spef) \
+	    || { echo "handoff: $(SIGNOFF_RUN)/parasitics/$$corner.spef differs from SS.spef, so each corner needs its own file"; exit 1; }; \
 	done
+	cp $(SIGNOFF_RUN)/parasitics/SS.spef $(STEM).spef
+	@$(call record,$(STEM).spef,signoff $(DESIGN_NAME))
 
 # final layout and netlist
 	cp $(FINAL)/6_final.odb $(STEM).odb

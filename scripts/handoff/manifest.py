@@ -12,6 +12,8 @@ HEADER = [
     "# hand-off views under build/handoff, written by make handoff HANDOFF_UPDATE=1 (scripts/handoff/manifest.py)",
     "# compare: sha256 is the whole file; sha256-unstamped leaves out the generator and date lines of a text",
     "# header; sha256-undated zeroes the library and structure dates of a GDS",
+    "# parasitics: LEVEL.spef is sign-off's one extraction of the level; the kit has one set of RC rules, so",
+    "# the slow, typical and fast corners all read this file, with their own Liberty",
 ]
 UNSTAMPED = {".v", ".lef", ".lib", ".sdc", ".spef"}
 STAMP = re.compile(rb"generated-by:|^\*DATE ")
