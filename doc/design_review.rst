@@ -288,6 +288,64 @@ Implementation findings
        netlist with the top's value, and stops the build on a mismatch.
      - The check itself in ``make synth-top``. ``make pipes-check`` (short
        bench runs with both levels at one and at three pipes).
+   * - DR-19
+     - The recorded sign-off run of the lane at commit c293b87 left alive
+       mutant 29 of its draw over all modules, which holds bit 0 of
+       ``footprint_3[2:0] * footprint_3[5:3]`` at 1 in the block volume of pipe
+       0's partition hash (``txd_texel_partition_hash.v``, line 57). The volume
+       sets ``small_block``, which doubles the hash coordinates of blocks of
+       fewer than 31 texels. Every bench run passed with it, and the sign-off
+       proof stopped at its limit without a verdict.
+     - none
+     - None, since no input changes an output. A descriptor holds any dimension
+       from 0 to 7, and dimensions 3 to 6 decode. That covers the ten 3D
+       footprints, 3x3x3 to 6x6x6, of the ASTC chapter of the Khronos Data
+       Format Specification and the 54 other combinations. For all of them BX x
+       BY is either odd (both dimensions 3 or 5), where bit 0 is already 1, or
+       even and at least 12. An even product gives at least 36 texels and the
+       mutant adds BZ to that, so both volumes stay above 31. The only small
+       footprint is 3x3x3 (27 texels), whose product 9 is odd. The 11
+       footprints that the mutant moves across 31, such as 2x2x7 (28 to 35
+       texels) and 5x6x1 (30 to 31), all have a dimension outside 3 to 6 and
+       give every texel the error color. The error bit travels with the texel
+       beside its partition and replaces the interpolated color in the last
+       stage, so the changed partition never reaches ``texel_data``.
+     - Lane sign-off run at c293b87, mutation check (survivor 29, ten runs
+       passing). No bench case can catch it. The ``+test=decode`` run covers
+       the error color of descriptors with a dimension outside 3 to 6 (0x4x4,
+       4x1x4, 4x4x2 and 7x5x5).
+   * - DR-20
+     - The same run left alive mutant 94 of its control draw, which removes
+       ``lane_rst`` from the reset of ``valid_7`` in pipe 1
+       (``txd_texel_pipe.v``, line 61). ``valid_7`` then takes ``valid_6`` at
+       the first reset edge. The sign-off proof, with ``lane_rst`` free, found
+       a difference at its fifth frame, and every bench run passed.
+     - none
+     - None, since only a reset of a single ``clk_core`` edge shows it and the
+       top never gives one. The valid chain has no enable. Back-pressure from
+       ``tex_ready`` ends at the output buffer and the request port, and
+       nothing after the dispatch register stalls. A reset clears ``valid_4``
+       to ``valid_6`` and ``valid_8`` to ``valid_10`` at its first edge and the
+       mutant's ``valid_7`` at its second. What remains is one extra load of
+       the stage-8 registers (tag, channel weights, endpoint pair) at the
+       second edge. Stage 9 reads them only on ``valid_8``, which after the
+       reset follows a texel that reloads stage 8 first. ``lane_rst`` is
+       ``core_rst`` registered once, and ``core_rst`` follows the reset
+       synchronizer, whose second stage is cleared by ``rst_n`` and set again
+       at the second ``clk_core`` edge after ``rst_n`` rises. Any ``rst_n``
+       pulse therefore gives at least two reset edges, exactly two when
+       ``clk_core`` is stopped for the whole pulse, and the minimum reset gives
+       53 at the nominal clocks. With ``test_mode`` high the synchronizer is
+       bypassed, and the minimum of six ``clk_core`` cycles gives six. The
+       stale stage-8 data can reach ``texel_data``, with ``texel_valid`` low,
+       only when ``scan_en`` rises from the third reset edge on. That is shift,
+       in which the texel port transfers nothing, and the mutation check holds
+       ``scan_en`` at 0.
+     - Lane sign-off run at c293b87, mutation check (survivor 94, ten runs
+       passing). No bench case can catch it within the specification. The
+       ``+test=reset_core``, ``+test=reset_min`` and ``+test=reset_sweep`` runs
+       assert ``rst_n`` in traffic, with ``clk_core`` stopped and with the scan
+       controls raised.
 
 Mutation check
 --------------
