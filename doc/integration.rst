@@ -42,6 +42,21 @@ block, not from its clock pins. The chip's clock tree must therefore balance
 the clock pins with the block's insertion delay, so that the registers inside
 and the registers outside that talk to them see the same edge.
 
+The top's own 7,556 registers see ``clk_core`` between 534.6 and 626.3 ps at
+SS (91.6 ps of skew) and between 286.1 and 341.1 ps at FF (55.0 ps). The skew
+is imbalance, not skew that the flow made on purpose, since the tree builder
+gets no skew targets and timing repair put no buffer on a clock net. The late
+registers sit at the west end of the spine, around the tag column and the
+first data macro (``u_intake``'s request registers, ``u_miss``, ``u_lookup``'s
+allocation registers and ``u_sweep``), 12 cells below the root. Part of their
+delay comes from the cache macros' clock buffers, which the tree script
+connects to three of the tree's nets after the tree is built. The earliest are
+the spine registers of lane 1 along the north edge of the spine. The skew
+accounts for about 2,315 of the top's 4,947 hold buffers, most of them between
+the request ports and the late request registers, and takes 19 to 35 ps of
+setup slack from the paths that start at ``u_lookup.head_valid``. The top's
+worst setup paths, from the request ports to the tag macros, carry none of it.
+
 Port timing budgets
 -------------------
 
@@ -420,11 +435,9 @@ Hand-off views
 --------------
 
 Each level, ``txd_lane`` and ``txd_top``, is handed off with the following
-views, built by the Makefile from the repository's own checkout.
-``make finish-lane abstract-lane finish-top`` builds the layouts, the merged
-GDS and the netlists, and the lane's LEF and Liberty, and
-``make vt-mix-lane vt-mix-top`` counts the Vt mix. The top's own LEF, Liberty
-and SPEF have no make target yet.
+views. ``make handoff`` builds them in ``build/handoff`` from the layouts and
+sign-off runs of the checkout and compares each with ``handoff/manifest.tsv``,
+which names the run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -437,16 +450,30 @@ and SPEF have no make target yet.
    * - LEF
      - Abstract with pins, obstructions on M1 to M7 and the M9 supply pins
    * - Liberty
-     - Slow, typical and fast corners. Timing through the SRAM macros rests on
-       their typical-only models with a 10% derate.
+     - Slow, typical and fast corners, each written in a session of its own.
+       Timing through the SRAM macros rests on their typical-only models
+       with a 10% derate.
    * - Netlist
-     - Flat Verilog with scan inserted
+     - Flat Verilog with scan inserted, and the database of the final layout
    * - SPEF
-     - Extracted parasitics per corner
+     - One file for each level (``txd_lane.spef``, ``txd_top.spef``)
    * - SDC
-     - One file per mode, ``func`` and ``shift``
+     - One file per mode, ``func`` and ``shift``, as written and as resolved
+       on the netlist
+   * - Scan
+     - Chains, their lengths and the flop order
    * - Vt mix
      - Instances per threshold voltage at each level. No SLVT instance.
+   * - Pins, power
+     - Pin table, power per rail at the workload, and at the top the supply
+       feed points of the IR analysis
+   * - Limits
+     - The signed-off limits of the level
+
+The kit has one set of RC extraction rules, so the sign-off run extracts
+each level once. The slow, typical and fast corners all read the same SPEF
+file with their own Liberty, and ``make handoff`` stops if the sign-off run
+wrote different parasitics for two corners.
 
 Known limitations
 -----------------
@@ -482,6 +509,22 @@ Reference model cross-check
    partition hash terms in z are checked only by the model's hand-worked
    vectors. Blocks that mix LDR and HDR modes are left out, since the design
    differs there on purpose.
+
+Lane mutants that no legal stimulus reaches
+   The sign-off mutation check of the lane leaves two mutants alive, one in
+   each draw, and neither changes what the texel port delivers within the
+   specification. One holds bit 0 of BX x BY at 1 in the block volume of a
+   texel pipe's partition hash. For dimensions 3 to 6 that product is odd or
+   at least 12, so no footprint crosses the 31-texel limit below which the
+   hash doubles its coordinates. The footprints that do cross it have a
+   dimension outside 3 to 6, and all their texels return the error color.
+   The other removes the lane reset from the stage-7 valid of one texel pipe,
+   which then keeps a texel only after a lane reset of a single ``clk_core``
+   edge. The top holds the lane reset for at least two edges after any
+   ``rst_n`` pulse, because the release passes through the reset
+   synchronizer. A parent other than ``txd_top`` that resets the lane for a
+   single edge is not covered by any bench, only by the equivalence of the
+   netlist with the RTL.
 
 Mutants that no legal stimulus reaches
    The sign-off mutation check of the top leaves two of its 30 mutants alive,
