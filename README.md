@@ -43,7 +43,7 @@ for setup and the fast corner for hold, in both modes, with 5% OCV, 35 ps setup 
 | Power at the workload | | 37.65 mW | 199.51 mW, lanes included (285 mA a rail) |
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,644 | 23,968 own (138,544 all levels) |
 | SRAM macros | 34 | 6 x 4 | 10 |
-| DRC | no marker beyond a stock block's | 0 | 0 in 284 sampled windows (whole die: open) |
+| DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 in 47 of 231 windows | 0 in 284 of 1,419 windows |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 | Flat timing across the levels (own check) | >= 0 | | func SS +37.9 ps, FF +8.5 ps hold; shift pass |
@@ -59,6 +59,9 @@ Closed:
   [runs/top-ir.rst](runs/top-ir.rst) (was 11.69%).
 - Flat timing across the levels in both modes at SS and FF, after the lane views were written from sign-off's
   parasitics and the scan ports' functional bound was replaced ([runs/lane-views.rst](runs/lane-views.rst)).
+- Lane views against flat timing (`make boundary-timing`): every lane pin within 3.65 ps in both modes at SS
+  and FF, with both sessions counting port budgets from one reference register
+  ([runs/boundary-timing.rst](runs/boundary-timing.rst)).
 - The project's own checks: Vt mix, floorplan and scan targets on the final layouts, scan shift through every
   chain, four-state runs of the RTL and netlists, the keep-out check, Murphi models of the cache protocol.
 - Texel pipes at one and three: synthesis of both levels and short bench runs in CI
@@ -69,12 +72,21 @@ Closed:
 
 Open (the first two in `signoff/pending`) and known weaknesses:
 
-- `drc-top` (own check): the flow's KLayout deck has not finished on the whole top GDS in the time it was
-  given (about 1.2 cores used, line 146 of 542 after 9 minutes). Sign-off's drc, on 284 of the 1,419 windows,
-  finds no marker outside a stock block's; see [runs/top-drc.rst](runs/top-drc.rst).
-- `boundary-timing` (own check): `make boundary-timing` was not run again after the scan ports' functional constraints changed; its last
-  run (before that change) left 96 scan-port differences over 5 ps, and in shift up to 8.4 ps remain from the
-  port budgets' reference register (hierarchical 580.7 ps, flat 588.5 ps).
+- `drc-top` (own check): the flow's KLayout deck on the whole die of both levels. `make drc-lane` and
+  `make drc-top` now run it in tiles; the runs on the release layouts are recorded with release 1.0.1.
+  Sign-off's drc, on 47 of the lane's 231 windows and 284 of the top's 1,419, finds no marker outside a
+  stock block's; see [runs/top-drc.rst](runs/top-drc.rst).
+- Equivalence: sign-off's `rtl` check of the lane proves the next state of 6,568 of 6,913 registers; 345 of
+  its 22,417 compare points rest on 20,000 random cycles, with no difference in 64 runs (recorded run at
+  c293b87). They are multiply-add cones (`u_weight_simplex.u_stage6` 88, `u_color_interpolate.u_stage9` 80,
+  decoder endpoint registers 70, `u_weight_infill.u_stage8` 56, the partition hash's `u_stage7` 36,
+  `u_weight_select` 15): synthesis rebuilds the sums and products into its own adder structure, which shares
+  almost no internal points with the check's reading of the RTL, and each cone's SAT query does not finish
+  within its conflict limit. A netlist that keeps those products and partial sums as separate operators would
+  close it, at the cost of a new layout of the lane.
+- The top's clock skew is 91.6 ps at SS, imbalance at the west end of the spine, made worse by the cache
+  macros' clock buffers joining the tree after it is built; it costs about 2,315 of the top's hold buffers
+  ([runs/top-clock-skew.rst](runs/top-clock-skew.rst)). A change to the tree script is left for a later layout.
 - The texel pipes lean on LVT: with their LVT cells on RVT the worst pipe paths would miss by up to
   318 ps ([runs/risk-analyses.rst](runs/risk-analyses.rst)).
 - The top's own logic is 23,968 cells against the hand-sum of 16,000; the 16-slot output buffer is most of
@@ -105,7 +117,7 @@ coverage, two top mutants that no legal input reaches) are in the integration no
 | `make kit` | run-time copy of the ASAP7 platform without SLVT cells, in `build/kit` |
 | `make place-lane`, `make finish-lane`, `make abstract-lane` | lane flow to placement, to GDS, and its views for the top (LEF, Liberty per corner, from the lane's sign-off parasitics) |
 | `make finish-top` | top flow to GDS, with the lane's views and GDS |
-| `make drc-lane`, `make drc-top` | the flow's KLayout rule deck on the whole GDS, with the markers and a count by rule in `reports/6_drc*`; fails on any rule outside `flow/common/drc_stock.txt` (has not finished on the whole top, see Open) |
+| `make drc-lane`, `make drc-top` | the flow's KLayout rule deck on the whole GDS in tiles, 12 KLayout processes at a time, with one marker database and a count by rule in `reports/6_drc*`; fails on any rule outside `flow/common/drc_stock.txt`. `make drc-probe` checks the tiling on a cut of the lane with added errors |
 | `make signoff` | rebuilds both levels from a clean checkout, runs the lane's whole sign-off, writes its views, builds the top, runs its whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks`, `make boundary-timing`, `make analyses` | the project's own checks on the final layouts; lane pins' slack with views against flat timing; the analyses of the known risks |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, checked against `handoff/manifest.tsv` |
