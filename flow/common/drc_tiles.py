@@ -2,7 +2,6 @@ import argparse
 import collections
 import concurrent.futures
 import math
-import multiprocessing
 import pathlib
 import re
 import subprocess
@@ -64,32 +63,24 @@ def group_decks(deck_path):
     return {"rules": rules, "latchup": latchup_only}
 
 
-CUT_LAYOUT = None
-
-
-def load_for_cuts(gds):
-    global CUT_LAYOUT
-    CUT_LAYOUT = db.Layout()
-    CUT_LAYOUT.read(str(gds))
-
-
-def cut_tile(job):
-    """Write one tile's cut, flat, with the shapes clipped to its box."""
-    path, box, layers = job
-    top = CUT_LAYOUT.top_cell()
+def cut_tile(gds, path, box, layers):
+    """Write one tile's cut, flat, with the shapes clipped to its box. It runs in a process of its own,
+    so that the whole layout is never held by a KLayout run."""
+    layout = db.Layout()
+    layout.read(str(gds))
+    top = layout.top_cell()
     part = db.Layout()
-    part.dbu = CUT_LAYOUT.dbu
+    part.dbu = layout.dbu
     cell = part.create_cell(top.name)
-    clip = box.to_itype(CUT_LAYOUT.dbu)
-    for index in CUT_LAYOUT.layer_indexes():
-        info = CUT_LAYOUT.get_info(index)
-        if layers is not None and (info.layer, info.datatype) not in layers:
+    clip = box.to_itype(layout.dbu)
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if layers and (info.layer, info.datatype) not in layers:
             continue
         region = db.Region(top.begin_shapes_rec_touching(index, clip)) & db.Region(clip)
         if not region.is_empty():
             cell.shapes(part.layer(info)).insert(region)
     part.write(str(path))
-    return path
 
 
 def die_box(gds):
@@ -131,26 +122,34 @@ def box_text(box):
     return f"{box.left:.4f},{box.bottom:.4f},{box.right:.4f},{box.top:.4f}"
 
 
-def run_tile(deck, group, tile, out, timeout):
+def run_tile(deck, gds, grid, group, tile, out, timeout):
     column, row = tile
     name = f"{group}_{column}_{row}"
     report = out / f"{name}.lyrdb"
     log = out / f"{name}.log"
+    cut = out / f"{name}.gds"
     report.unlink(missing_ok=True)
+    layers = ";".join(f"{layer},{datatype}" for layer, datatype in sorted(LATCHUP_LAYERS)) if group == "latchup" else ""
+    cut_command = ["/usr/bin/time", "-f", "cut resources: %e s %M kB", sys.executable, __file__, "cut", str(gds),
+                   str(cut), box_text(grid.clip(column, row)), layers]
     command = ["/usr/bin/time", "-f", "tile resources: %e s %M kB", "klayout", "-b", "-r", str(deck),
-               "-rd", f"in_gds={out / (name + '.gds')}", "-rd", f"report_file={report}"]
+               "-rd", f"in_gds={cut}", "-rd", f"report_file={report}"]
     start = time.time()
     with open(log, "w") as stream:
         try:
-            status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout).returncode
+            status = subprocess.run(cut_command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout).returncode
+            if status == 0:
+                status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
+    if status == 0:
+        cut.unlink()
     seconds = time.time() - start
     memory = 0
     for line in log.read_text(errors="replace").splitlines():
-        found = re.match(r"tile resources: ([\d.]+) s (\d+) kB", line)
+        found = re.match(r"(cut|tile) resources: ([\d.]+) s (\d+) kB", line)
         if found:
-            memory = int(found.group(2))
+            memory = max(memory, int(found.group(3)))
     failure = None
     if status != 0 or not report.exists():
         failure = f"{name}: KLayout ended with {status}, see {log}"
@@ -245,6 +244,11 @@ def merge(grids, out, top_name, merged_path, dbu=0.001):
 
 
 def main():
+    if sys.argv[1:2] == ["cut"]:
+        gds, path, box, layers = sys.argv[2:6]
+        wanted = {tuple(int(value) for value in pair.split(",")) for pair in layers.split(";") if pair}
+        cut_tile(gds, path, db.DBox(*[float(value) for value in box.split(",")]), wanted)
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", type=pathlib.Path, required=True)
     parser.add_argument("--deck", type=pathlib.Path, required=True)
@@ -279,11 +283,6 @@ def main():
     # the latch-up tiles take longest, so they start first
     work = [(group, tile) for group in ("latchup", "rules") for tile in grids[group].tiles()]
     start = time.time()
-    cuts = [(arguments.out / f"{group}_{tile[0]}_{tile[1]}.gds", grids[group].clip(*tile),
-             LATCHUP_LAYERS if group == "latchup" else None) for group, tile in work]
-    with multiprocessing.Pool(arguments.jobs, initializer=load_for_cuts, initargs=(gds,)) as pool:
-        pool.map(cut_tile, cuts, chunksize=1)
-    print(f"drc tiles: {len(cuts)} cuts written in {time.time() - start:.0f} s", flush=True)
 
     # the latch-up tiles need the most memory, so only so many of them run at once
     failures = []
@@ -302,7 +301,8 @@ def main():
                 else:
                     break
                 tile = waiting[group].pop(0)
-                future = pool.submit(run_tile, decks[group], group, tile, arguments.out, arguments.timeout)
+                future = pool.submit(run_tile, decks[group], gds, grids[group], group, tile, arguments.out,
+                                     arguments.timeout)
                 running[future] = group
             done, _ = concurrent.futures.wait(running, return_when=concurrent.futures.FIRST_COMPLETED)
             for future in done:
