@@ -46,3 +46,5 @@ windows. This stays open as the project's own check ``drc-top`` in ``signoff/pen
 
 Note that the top's M8 and M9 straps are 2.0 um wide, exactly the deck's largest width for those layers
 (M8.W.5, M9.W.5): any wider shape there, such as merged straps, would be marked.
+
+The whole die of both levels is now checked in tiles, in the run record "Design rules of the whole die".
