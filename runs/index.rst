@@ -140,7 +140,6 @@ Runs
      - 0
      - SIGNOFF PASS on both levels
    * - Lane views against flat timing, one port-budget reference in both sessions
-       (``boundary-timing.rst``)
      - both
      - own check
      - largest difference 3.65 ps
@@ -149,7 +148,7 @@ Runs
      -
      -
      - pass, 1,212 pins in both modes at SS and FF
-   * - Clock skew of the top by register group (``top-clock-skew.rst``)
+   * - Clock skew of the top by register group
      - top
      - analysis
      - 91.6 ps skew SS, 55.0 ps FF
@@ -158,6 +157,16 @@ Runs
      -
      -
      - 7,556 registers
+   * - Release 1.0.1, new clone beside the locked limits, ``make signoff SIGNOFF_FLAGS=--release``, whole-die
+       DRC of both levels in tiles, hand-off
+     - both
+     - sign-off, DRC
+     - +57.8 lane, +48.4 top
+     - 0
+     - +8.5 lane, +8.8 top
+     - 0
+     - 0 outside the stock rules on the whole die (70,415 and 1,333,796 stock markers)
+     - SIGNOFF PASS on both levels
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``.

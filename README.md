@@ -18,14 +18,17 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 Both levels are **signed off**: the recorded whole runs of `signoff/txd_lane.toml` and `signoff/txd_top.toml`
 at commit c293b87 both give SIGNOFF PASS, with no SLVT instance at either level, and the project's own checks
-pass on the same layouts. The release run from a clean clone is described under Release 1.0. What stays
-open is in `signoff/pending` and below.
+pass on the same layouts. Release 1.0.1 (commit 609ca73), run from a new clone beside the locked limits,
+gives SIGNOFF PASS at both levels under the release bars, with the same figures, and the flow's DRC deck on
+the whole die of both levels finds no marker outside the stock rules. Nothing is left in `signoff/pending`;
+the known weaknesses are listed below.
 
 ## Targets and results
 
 Figures from the recorded whole sign-off runs of commit c293b87 (`signoff run --record`, in
 `runs/signoff.csv`), the testbench's workload run, and the project's own checks on the same layouts; the
-release run (see Release 1.0) gave the same figures. Slacks are at the slow corner (SS, 0.63 V, 100 C)
+release runs of 1.0 (commit 65a1b90) and 1.0.1 (commit 609ca73) gave the same figures. The whole-die DRC
+figures come from the release 1.0.1 run. Slacks are at the slow corner (SS, 0.63 V, 100 C)
 for setup and the fast corner for hold, in both modes, with 5% OCV, 35 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | txd_lane | txd_top |
@@ -44,6 +47,7 @@ for setup and the fast corner for hold, in both modes, with 5% OCV, 35 ps setup 
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,644 | 23,968 own (138,544 all levels) |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 in 47 of 231 windows | 0 in 284 of 1,419 windows |
+| DRC, whole die, flow's deck in tiles (own check) | no marker beyond a stock block's | 0 (70,415 markers in 12 stock rules) | 0 (1,333,796 markers in 16 stock rules, lanes included) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 | Flat timing across the levels (own check) | >= 0 | | func SS +37.9 ps, FF +8.5 ps hold; shift pass |
@@ -59,6 +63,8 @@ Closed:
   [runs/top-ir.rst](runs/top-ir.rst) (was 11.69%).
 - Flat timing across the levels in both modes at SS and FF, after the lane views were written from sign-off's
   parasitics and the scan ports' functional bound was replaced ([runs/lane-views.rst](runs/lane-views.rst)).
+- The flow's DRC deck on the whole die of both levels, in tiles (`make drc-lane`, `make drc-top`): no marker
+  outside the stock rules on the release layouts ([runs/whole-die-drc.rst](runs/whole-die-drc.rst)).
 - Lane views against flat timing (`make boundary-timing`): every lane pin within 3.65 ps in both modes at SS
   and FF, with both sessions counting port budgets from one reference register
   ([runs/boundary-timing.rst](runs/boundary-timing.rst)).
@@ -70,12 +76,8 @@ Closed:
   hand-off views (`make handoff`, `handoff/manifest.tsv`).
 - RTL freeze at commit 3b1de3b; no RTL change since.
 
-Open (the first two in `signoff/pending`) and known weaknesses:
+Open and known weaknesses (`signoff/pending` is empty):
 
-- `drc-top` (own check): the flow's KLayout deck on the whole die of both levels. `make drc-lane` and
-  `make drc-top` now run it in tiles; the runs on the release layouts are recorded with release 1.0.1.
-  Sign-off's drc, on 47 of the lane's 231 windows and 284 of the top's 1,419, finds no marker outside a
-  stock block's; see [runs/top-drc.rst](runs/top-drc.rst).
 - Equivalence: sign-off's `rtl` check of the lane proves the next state of 6,568 of 6,913 registers; 345 of
   its 22,417 compare points rest on 20,000 random cycles, with no difference in 64 runs (recorded run at
   c293b87). They are multiply-add cones (`u_weight_simplex.u_stage6` 88, `u_color_interpolate.u_stage9` 80,
@@ -91,6 +93,19 @@ Open (the first two in `signoff/pending`) and known weaknesses:
   318 ps ([runs/risk-analyses.rst](runs/risk-analyses.rst)).
 - The top's own logic is 23,968 cells against the hand-sum of 16,000; the 16-slot output buffer is most of
   the difference (first synthesis record).
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 609ca73, a maintenance release with no RTL, limit or layout change. It adds the
+whole-die DRC of both levels (the flow's deck in tiles, 12 KLayout processes at a time, `make drc-probe` for
+the tiling itself), fixes the boundary check of the lane views (both sessions now count port budgets from one
+reference register; every lane pin within 3.65 ps), hands off one SPEF per level, and documents the top's
+clock skew, the lane's two surviving mutants and the lane's open equivalence points. From a new clone beside
+the locked limits, with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS**
+for `txd_lane` (29 checks, `lock` judged, 16 of 16 recorded figures the same) and for `txd_top` (30 checks,
+17 of 17 the same) in 3,810 s with the project's own checks. The whole-die DRC then found no marker outside
+the stock rules on either level (lane 70,415 stock markers, top 1,333,796, lanes included), and `make handoff` wrote the
+views in `handoff/manifest.tsv`. The run is recorded in [runs/release-1.0.1.rst](runs/release-1.0.1.rst).
 
 ## Release 1.0
 
