@@ -89,6 +89,8 @@ Open and known weaknesses (`signoff/pending` is empty):
 - The top's clock skew is 91.6 ps at SS, imbalance at the west end of the spine, made worse by the cache
   macros' clock buffers joining the tree after it is built; it costs about 2,315 of the top's hold buffers
   ([runs/top-clock-skew.rst](runs/top-clock-skew.rst)). A change to the tree script is left for a later layout.
+- The whole-die DRC of the top takes about three hours at 10 KLayout processes, and one of its latch-up tiles
+  held 4.79 GB, over the aim of about 3 GB a process ([runs/whole-die-drc.rst](runs/whole-die-drc.rst)).
 - The texel pipes lean on LVT: with their LVT cells on RVT the worst pipe paths would miss by up to
   318 ps ([runs/risk-analyses.rst](runs/risk-analyses.rst)).
 - The top's own logic is 23,968 cells against the hand-sum of 16,000; the 16-slot output buffer is most of
