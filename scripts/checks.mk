@@ -66,10 +66,10 @@ four-state-netlist: $(CHECKS_DIR)/cells/models.txt
 	  || { tail -20 $(CHECKS_DIR)/four_state_netlist/sim.log; exit 1; }
 	$(call simulation_result,$(CHECKS_DIR)/four_state_netlist/sim.log,FOUR STATE PASS)
 
-# scan shift through every chain
-SCAN_LANE_NETLIST ?= build/txd_lane/3_place.v
+# scan shift through every chain of the final netlists, in the order that the clock tree stage left them
+SCAN_LANE_NETLIST ?= build/txd_lane/6_final.v
 SCAN_LANE_CHAINS ?= build/txd_lane/reports/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/txd_top/3_place.v
+SCAN_TOP_NETLIST ?= build/txd_top/6_final.v
 SCAN_TOP_CHAINS ?= build/txd_top/reports/scan_chains.txt
 
 scan-shift-lane: $(CHECKS_DIR)/cells/models.txt

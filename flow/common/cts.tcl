@@ -4,78 +4,13 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
-set block [ord::get_db_block]
-
-# With MACRO_CLOCK_PIN set, the macros' clock pins leave the clock net while the tree is built, for a tree
-# builder that would put them on a tree of their own, clocked apart from the registers they talk to.
-set macro_clocks {}
-set macro_sources {}
-foreach inst [$block getInsts] {
-    if {$::env(MACRO_CLOCK_PIN) eq "" || ![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm $::env(MACRO_CLOCK_PIN)]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend macro_clocks $iterm
-    lappend macro_sources [$iterm getNet]
-    $iterm disconnect
-}
+if {$::env(HOLD_CELLS) ne ""} { unset_dont_use $::env(HOLD_CELLS) }
 
 # register tree, clock wires estimated on the layer that they will take
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_ARGS)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) {*}$::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)
 
-# Each macro clock pin gets a buffer of its own beside the pin, fed from a net of the tree without a
-# clock gate above it, chosen so that the macro is clocked with the registers: the net's arrival plus the
-# buffer's delay against the registers' mean, and the wire to the pin. The pin's 25 fF straight on a
-# leaf would slow that leaf's registers past the clock slew limit.
-if {[llength $macro_clocks]} {
-    estimate_parasitics -placement
-    set registers {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
-        lappend registers [get_property $pin arrival_max_rise]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    set feeds {}
-    set nets [lsort -unique $macro_sources]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
-            set output [$inst findITerm Y]
-            set pin [get_pins [$inst getName]/Y]
-            dict set feeds [$output getNet] [list {*}[lrange [$output getAvgXY] 1 2] [get_property $pin arrival_max_rise]]
-            lappend nets [$output getNet]
-        }
-    }
-    set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
-    foreach iterm $macro_clocks {
-        lassign [lrange [$iterm getAvgXY] 1 2] x y
-        set best ""
-        set lowest 1e12
-        dict for {net feed} $feeds {
-            lassign $feed feed_x feed_y arrival
-            set distance [ord::dbu_to_microns [expr {abs($feed_x - $x) + abs($feed_y - $y)}]]
-            set cost [expr {abs($arrival + $::env(CTS_MACRO_BUFFER_DELAY) - $mean) + $distance * $::env(CTS_MACRO_WIRE_COST)}]
-            if {$cost < $lowest} {
-                set lowest $cost
-                set best $net
-            }
-        }
-        set name [string map {. _} [[$iterm getInst] getName]]
-        set buffer [odb::dbInst_create $block $macro_buffer clkbuf_$name]
-        set net [odb::dbNet_create $block clknet_$name]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $best
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        set box [[$iterm getInst] getBBox]
-        $buffer setLocation [expr {[$box xMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}] [expr {$y - [$macro_buffer getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        puts "cts: [[$iterm getInst] getName] clocked from [$best getName], arrival [format %.1f [lindex [dict get $feeds $best] 2]] ps against a mean of [format %.1f $mean] ps"
-    }
-}
+source flow/common/scan_reorder.tcl
 global_connect
 detailed_placement
 
@@ -94,10 +29,10 @@ read_sdc $::env(SDC_FILE)
 # setup, then hold at every corner, in the main mode and then in the modes that add hold paths; these
 # pad only the ends that miss, the main mode has padded the rest
 repair_timing -setup -skip_pin_swap -repair_tns 100 {*}$setup_margin
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin
 foreach sdc $::env(HOLD_SDC_FILES) {
     read_sdc $sdc
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin -hold_missed_only
 }
 read_sdc $::env(SDC_FILE)
 detailed_placement

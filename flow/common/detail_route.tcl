@@ -7,12 +7,13 @@ source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+if {$::env(HOLD_CELLS) ne ""} { unset_dont_use $::env(HOLD_CELLS) }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
 # repair on extracted wires, hold only where it misses the margin; each round is routed again
 repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -repair_args [list -skip_pin_swap {*}$setup_margin] \
-    -hold_margin $::env(HOLD_MARGIN) -hold_args {-hold_missed_only}
+    -hold_margin $::env(HOLD_MARGIN) -hold_args [list -hold_missed_only {*}$setup_margin]
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna.txt
 check_placement

@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+if {$::env(HOLD_CELLS) ne ""} { unset_dont_use $::env(HOLD_CELLS) }
 
 # global route
 foreach {layers adjustment} $::env(ROUTING_ADJUSTMENTS) {
@@ -25,10 +26,10 @@ unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -skip_pin_swap -repair_tns 100 {*}$setup_margin
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin -hold_missed_only
 foreach sdc $::env(HOLD_SDC_FILES) {
     read_sdc $sdc
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$setup_margin -hold_missed_only
 }
 read_sdc $::env(SDC_FILE)
 detailed_placement

@@ -1,4 +1,4 @@
-# make -f flow/common/stages.mk LEVEL=lane|top synth|floorplan|place|check|cts|grt|route|finish|abstract|drc
+# make -f flow/common/stages.mk LEVEL=lane|top synth|floorplan|place|check|cts|grt|route|eco|finish|abstract|drc
 # A stage runs again only when the content of its inputs or settings changes: each stage depends on a
 # stamp that holds the sum of its inputs, and the stamp is rewritten only when that sum differs. The
 # earlier stage's result is an order-only prerequisite of the stamp, so that it is made first but its date
@@ -25,7 +25,7 @@ LEVEL_VIEWS = $(foreach file,$(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS),$(if $(findst
 CORNER_VIEWS = $(foreach file,$(filter %_ss.lib,$(LEVEL_VIEWS)),$(foreach corner,$(FLOW_CORNERS),$(subst _ss.lib,_$(corner).lib,$(file))))
 
 BACKEND_NAMES := $(shell sed -n 's/^export \([A-Z_]*\).*/\1/p' flow/$(LEVEL)/backend.mk)
-BACKEND_SETTINGS = $(SETTINGS) $(foreach name,$(BACKEND_NAMES) ROUTE_THREADS,$(name)=$($(name)))
+BACKEND_SETTINGS = $(SETTINGS) $(foreach name,$(BACKEND_NAMES) ROUTE_THREADS CTS_TOOL_ARGS,$(name)=$($(name)))
 
 define content_sum
 	@mkdir -p $(dir $@)
@@ -33,7 +33,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place check cts grt route finish abstract drc drc-probe FORCE
+.PHONY: synth floorplan place check cts grt route eco finish abstract drc drc-probe FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -48,6 +48,7 @@ check-final: $(OUT)/reports/check_floorplan_final.txt
 cts: $(OUT)/4_cts.odb
 grt: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
+eco: $(OUT)/5_2_eco.odb
 finish: $(OUT)/6_final.gds
 abstract: $(OUT)/$(DESIGN_NAME).lef
 drc: $(REPORTS_DIR)/6_drc_summary.txt
@@ -115,7 +116,7 @@ $(OUT)/reports/check_floorplan_final.txt: $(OUT)/stamps/check_final.sum
 	status=$$?; cat $@.log; if [ $$status -eq 0 ]; then mv $@.log $@; else exit 1; fi
 
 # clock tree, hold repair at every corner
-CTS_INPUTS = $(OUT)/3_place.odb $(SDC_FILE) $(HOLD_SDC_FILES) flow/common/cts.tcl flow/common/corners.tcl \
+CTS_INPUTS = $(OUT)/3_place.odb $(SDC_FILE) $(HOLD_SDC_FILES) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/corners.tcl \
 	flow/common/report_stage.tcl flow/common/flow_checks.tcl flow/$(LEVEL)/config.mk flow/$(LEVEL)/backend.mk \
 	$(LEVEL_VIEWS) $(CORNER_VIEWS)
 $(OUT)/stamps/cts.sum: FORCE | $(OUT)/3_place.odb
@@ -153,12 +154,25 @@ $(OUT)/5_route.odb: $(OUT)/stamps/route.sum
 	@$(call unmatched,$(OUT)/5_route.log)
 	@cat $(REPORTS_DIR)/5_route_timing_summary.txt
 
+# low-Vt cells back to RVT where the routed layout's slack allows
+ECO_INPUTS = $(OUT)/5_route.odb $(SDC_FILE) $(HOLD_SDC_FILES) flow/common/vt_swap.tcl flow/common/corners.tcl \
+	flow/common/report_stage.tcl flow/$(LEVEL)/config.mk flow/$(LEVEL)/backend.mk \
+	$(LEVEL_VIEWS) $(CORNER_VIEWS)
+$(OUT)/stamps/eco.sum: FORCE | $(OUT)/5_route.odb
+	$(call content_sum,$(ECO_INPUTS),$(BACKEND_SETTINGS))
+
+$(OUT)/5_2_eco.odb: $(OUT)/stamps/eco.sum
+	rm -f $(REPORTS_DIR)/5_2_eco_*
+	$(pnr_command) -log $(OUT)/5_2_eco.log flow/common/vt_swap.tcl > /dev/null || { tail -20 $(OUT)/5_2_eco.log; exit 1; }
+	@$(call unmatched,$(OUT)/5_2_eco.log)
+	@cat $(REPORTS_DIR)/5_2_eco_summary.txt
+
 # fill, final database and netlist, then the GDS: the DEF streamed with the cells' and hardened blocks'
 # layouts (ADDITIONAL_GDS), an empty cell for each macro without one
-FINISH_INPUTS = $(OUT)/5_route.odb $(SDC_FILE) $(HOLD_SDC_FILES) flow/common/finish.tcl flow/common/corners.tcl \
+FINISH_INPUTS = $(OUT)/5_2_eco.odb $(SDC_FILE) $(HOLD_SDC_FILES) flow/common/finish.tcl flow/common/corners.tcl \
 	flow/common/report_stage.tcl flow/common/flow_checks.tcl flow/common/image.tcl flow/$(LEVEL)/config.mk flow/$(LEVEL)/backend.mk \
 	$(ADDITIONAL_GDS) $(LEVEL_VIEWS) $(CORNER_VIEWS) $(FINISH_TCL) $(FINISH_READS)
-$(OUT)/stamps/finish.sum: FORCE | $(OUT)/5_route.odb
+$(OUT)/stamps/finish.sum: FORCE | $(OUT)/5_2_eco.odb
 	$(call content_sum,$(FINISH_INPUTS),$(BACKEND_SETTINGS))
 
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

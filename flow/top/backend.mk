@@ -1,7 +1,11 @@
 # corners: setup at the first, hold at all; the shift constraints add their hold paths
 export FLOW_CORNERS = ss ff
 export HOLD_SDC_FILES = constraints/txd_top_shift.sdc
+# The hold margin is the largest excess of the flow's hold slack over sign-off's at an endpoint within 25 ps
+# of failing (6.6 ps at ff), plus the 3 ps that sign-off must keep; runs/recovery.rst derives it.
 export HOLD_MARGIN = 10
+# the kit's delay cells, which the flow's dont-use patterns bar with the other xp cells
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Flat timing takes the port budgets from the mean clock arrival of every register, the lanes' too, and
 # read the request-to-tag paths 8 ps worse than the top's own timing with the lanes' views.
 export SETUP_MARGIN = 20
@@ -11,19 +15,12 @@ export CASE_PORTS = scan_en test_mode
 export SLEW_MARGIN = 10
 
 # clock tree
-# The cache macros' clock pins leave the clock net while the tree is built and are hung on the register
-# tree afterwards: the tree builder would otherwise put them on the lanes' tree, whose sinks it clocks
-# early by the lanes' own insertion delay.
-export MACRO_CLOCK_PIN = clk
+# The cache macros' clock pins are sinks of the register tree, built and balanced with the registers. The
+# tree builder's skew bound (tools/tools.mk) keeps them there: without it they went onto the lanes' branch,
+# 150 ps early. Hung on the tree after it was built, as before, they added up to 45 ps of skew.
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export CTS_WIRE_LAYER = M5
-export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_R
-# The macro's own buffer, a BUFx12 on a 25 fF pin fed from a leaf net with about 60 ps of slew, takes about
-# 70 ps at SS. Taken as 25 ps, the tag macros were clocked 45 ps after the registers, and the hold buffers
-# at the request ports that this called for cost the request-to-tag-address paths their setup slack.
-export CTS_MACRO_BUFFER_DELAY = 70
-export CTS_MACRO_WIRE_COST = 0.5
 export CTS_ARGS =
 
 # routing
@@ -36,3 +33,6 @@ export ADDITIONAL_GDS = build/txd_lane/6_final.gds
 # finishing: static drop of each supply at the sign-off configuration's feed points
 export FINISH_TCL = flow/top/drop.tcl
 FINISH_READS = signoff/txd_top.toml
+
+# leakage recovery: setup slack at ss that the swap of low-vt cells to rvt keeps
+export VT_SWAP_SETUP_MARGIN = 50
