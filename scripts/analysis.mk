@@ -182,3 +182,70 @@ clock-skew: $(foreach corner,$(SKEW_CORNERS),$(ANALYSIS_DIR)/lists/$(corner).lis
 	@$(call skew_estimate,estimate,) $(call skew_estimate,estimate_detached,$(SKEW_DETACH))
 	python3 scripts/analysis/clock_groups.py --dir $(SKEW_DIR) --def $(SIGNOFF_DIR)/txd_top/layout/final.def \
 	  --netlist $(clock_netlist_top) --estimate $(SKEW_DIR)/estimate.tsv --detached $(SKEW_DIR)/estimate_detached.tsv
+
+# placed instances by kind, hold buffers by class and the threshold voltage mix of each final layout
+.PHONY: inventory
+INVENTORY_DIR = $(ANALYSIS_DIR)/inventory
+INVENTORY_LANE_NETLIST ?= $(LANE_DEF:.def=.v)
+INVENTORY_TOP_NETLIST ?= $(TOP_DEF:.def=.v)
+INVENTORY_CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+inventory:
+	@mkdir -p $(INVENTORY_DIR)
+	python3 scripts/analysis/inventory.py --def $(LANE_DEF) --netlist $(INVENTORY_LANE_NETLIST) \
+	  --lef $(INVENTORY_CELL_LEFS) $(LANE_MAP_LEFS) --out $(INVENTORY_DIR)/txd_lane.tsv > $(INVENTORY_DIR)/txd_lane.txt
+	python3 scripts/analysis/inventory.py --def $(TOP_DEF) --netlist $(INVENTORY_TOP_NETLIST) \
+	  --lef $(INVENTORY_CELL_LEFS) $(TOP_MAP_LEFS) --out $(INVENTORY_DIR)/txd_top.tsv > $(INVENTORY_DIR)/txd_top.txt
+	@cat $(INVENTORY_DIR)/txd_lane.txt $(INVENTORY_DIR)/txd_top.txt
+
+# hold slack of the router's own timing against sign-off's at every endpoint, and the hold margin it calls for
+.PHONY: hold-margin hold-margin-bad
+HOLD_DIR ?= $(ANALYSIS_DIR)/hold
+HOLD_LEVELS ?= lane top
+HOLD_THREADS ?= 4
+HOLD_STA = sta -threads $(HOLD_THREADS) -no_init -no_splash -exit
+hold_setting = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk flow/$(1)/backend.mk)
+hold_sdcs = $(call hold_setting,$(1),SDC_FILE) $(call hold_setting,$(1),HOLD_SDC_FILES)
+hold_modes = $(foreach sdc,$(hold_sdcs),$(lastword $(subst _, ,$(basename $(notdir $(sdc))))))
+hold_corners = $(call hold_setting,$(1),FLOW_CORNERS)
+hold_signoff_tables = $(foreach mode,$(hold_modes),$(foreach corner,$(hold_corners),$(HOLD_DIR)/txd_$(1)_signoff_$(mode)_$(corner).tsv))
+
+# level: the routed layout timed by the router as the flow times it, every corner in one session
+hold_flow = PLATFORM_DIR=$(KIT_DIR)/asap7 KIT_DIR=$(KIT_DIR) FLOW_CORNERS="$(hold_corners)" \
+  ADDITIONAL_LEFS="$(call hold_setting,$(1),ADDITIONAL_LEFS)" ADDITIONAL_LIBS="$(call hold_setting,$(1),ADDITIONAL_LIBS)" \
+  SDC_FILE=$(call hold_setting,$(1),SDC_FILE) HOLD_SDC_FILES="$(call hold_setting,$(1),HOLD_SDC_FILES)" \
+  HOLD_LAYOUT=build/txd_$(1)/6_final.odb HOLD_OUT=$(HOLD_DIR)/txd_$(1)_flow.tsv \
+  $(PNR) -threads $(HOLD_THREADS) -exit scripts/analysis/hold_margin_flow.tcl > $(HOLD_DIR)/txd_$(1)_flow.log 2>&1; \
+  grep -q '^hold margin: flow tables .* done' $(HOLD_DIR)/txd_$(1)_flow.log || { tail -5 $(HOLD_DIR)/txd_$(1)_flow.log; exit 1; }; \
+  grep '^hold margin: flow .*endpoints' $(HOLD_DIR)/txd_$(1)_flow.log;
+
+# level, mode, corner: sign-off's timing of one mode and corner again, from its own inputs
+hold_signoff = HOLD_SIGNOFF_TIMING=$(SIGNOFF_DIR)/txd_$(1)/timing ANALYSIS_MODE=$(2) ANALYSIS_CORNER=$(3) \
+  ANALYSIS_DESIGN=txd_$(1) ANALYSIS_NETLIST=$(SIGNOFF_DIR)/txd_$(1)/layout/final.v \
+  ANALYSIS_SPEF=$(SIGNOFF_DIR)/txd_$(1)/parasitics/$(CORNER_SPEF_$(3)) HOLD_OUT=$(HOLD_DIR)/txd_$(1)_signoff_$(2)_$(3).tsv \
+  $(HOLD_STA) scripts/analysis/hold_margin_signoff.tcl > $(HOLD_DIR)/txd_$(1)_signoff_$(2)_$(3).log 2>&1; \
+  grep '^hold margin: sign-off' $(HOLD_DIR)/txd_$(1)_signoff_$(2)_$(3).log \
+  || { grep -v 1212 $(HOLD_DIR)/txd_$(1)_signoff_$(2)_$(3).log | tail -5; exit 1; };
+
+# level, flow table: the join, its statistics and the margin
+hold_join = HOLD_LEVEL=txd_$(1) HOLD_FLOW=$(2) HOLD_SIGNOFF_DIR=$(SIGNOFF_DIR)/txd_$(1) \
+  HOLD_SIGNOFF_TSVS="$(hold_signoff_tables)" HOLD_TABLE=$(3)/txd_$(1).tsv HOLD_SUMMARY=$(3)/txd_$(1).txt \
+  python3 scripts/analysis/hold_margin.py
+
+hold-margin:
+	@mkdir -p $(HOLD_DIR)
+	@$(foreach level,$(HOLD_LEVELS),$(call hold_flow,$(level)) \
+	  $(foreach mode,$(call hold_modes,$(level)),$(foreach corner,$(call hold_corners,$(level)),$(call hold_signoff,$(level),$(mode),$(corner)))) \
+	  $(call hold_join,$(level),$(HOLD_DIR)/txd_$(level)_flow.tsv,$(HOLD_DIR)) || exit 1;)
+
+# the join must refuse a flow table cut short, for the endpoints that it has lost
+hold-margin-bad:
+	@mkdir -p $(HOLD_DIR)/truncated
+	@test -s $(HOLD_DIR)/txd_lane_flow.tsv || { echo "hold margin: run hold-margin first"; exit 1; }
+	lines=$$(wc -l < $(HOLD_DIR)/txd_lane_flow.tsv); \
+	  head -n $$((lines * 97 / 100)) $(HOLD_DIR)/txd_lane_flow.tsv > $(HOLD_DIR)/truncated/txd_lane_flow.tsv
+	@if $(call hold_join,lane,$(HOLD_DIR)/truncated/txd_lane_flow.tsv,$(HOLD_DIR)/truncated) 2> $(HOLD_DIR)/truncated/join.log; then \
+	  echo "hold margin: the join passed a truncated flow table"; exit 1; fi
+	@cat $(HOLD_DIR)/truncated/join.log
+	@grep -q 'have a flow endpoint, below' $(HOLD_DIR)/truncated/join.log
+	@echo "hold margin: the join failed on the truncated flow table, as it must"
