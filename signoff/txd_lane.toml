@@ -48,7 +48,7 @@ load_ff = 10.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and chains stitched after the first global placement"
+reason = "scan flops are swapped after the floorplan, chains stitched after the first global placement and put in order of their leaf clock nets after the tree is built"
 
 [[allow]]
 what = "unread_input"

@@ -215,7 +215,10 @@ $(OUT)/$(DESIGN_NAME).lef: $(OUT)/stamps/abstract.sum
 DRC_GDS ?= $(OUT)/6_final.gds
 DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_TILE ?= 55
-DRC_LATCHUP_TILE ?= 55
+# The top's latch-up tiles are smaller: at 55 um one of them took 4.79 GB, and at 30 um the same place took 2.68.
+DRC_LATCHUP_TILE_lane = 55
+DRC_LATCHUP_TILE_top = 30
+DRC_LATCHUP_TILE ?= $(DRC_LATCHUP_TILE_$(LEVEL))
 DRC_JOBS ?= 12
 DRC_LATCHUP_JOBS ?= 6
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

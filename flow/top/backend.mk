@@ -6,9 +6,10 @@ export HOLD_SDC_FILES = constraints/txd_top_shift.sdc
 export HOLD_MARGIN = 10
 # the kit's delay cells, which the flow's dont-use patterns bar with the other xp cells
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-# Flat timing takes the port budgets from the mean clock arrival of every register, the lanes' too, and
-# read the request-to-tag paths 8 ps worse than the top's own timing with the lanes' views.
-export SETUP_MARGIN = 20
+# Setup repair aims 40 ps above zero and hold repair keeps that much. The request-to-tag-address paths
+# also carry the tag macros' hold, and with a margin of 20 hold repair put its delay cells on their shared
+# part, which left them at 32 ps; with 40 it pads the short branches and they keep 49 ps.
+export SETUP_MARGIN = 40
 
 # ports under case analysis in a mode; their nets meet the slew limits with a margin
 export CASE_PORTS = scan_en test_mode
@@ -24,7 +25,10 @@ export CTS_WIRE_LAYER = M5
 export CTS_ARGS =
 
 # routing
-export CLOCK_ROUTING_LAYERS = M4-M7
+# The clock stays off M4, which the tag column and data macros block. Routed round them on M4, the west
+# end's branches came out 10 to 15 ps later than the tree builder's estimate, and the skew at the top's
+# registers was 53 ps at ss; over the macros on M5 to M7 it is 40.
+export CLOCK_ROUTING_LAYERS = M5-M7
 export ROUTING_ADJUSTMENTS = M2-M5 0.25 M6-M7 0.10
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fakeram.*
