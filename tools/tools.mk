@@ -12,10 +12,8 @@ synth_summary = grep -E 'FLOW-040|PROOF-001' $(1)
 ROUTE_THREADS ?= 8
 route_command = $(PNR) -threads $(ROUTE_THREADS) -exit
 
-# The router's tree builder spends skew on timing unless a bound is given, and may copy clock gates so that
-# a gate with hundreds of registers does not sit two buffer levels above the rest of the tree. At the top,
-# without the bound the cache macros went onto the lanes' branch; without the copies the skew at the top's
-# registers was 50 ps at ss against 38.
-CTS_TOOL_ARGS_top = -max_skew 20 -clone_clock_gates
+# The router's tree builder spends skew on timing unless a bound is given. At the top, without the bound the
+# cache macros went onto the lanes' branch, 150 ps before the registers.
+CTS_TOOL_ARGS_top = -max_skew 20
 CTS_TOOL_ARGS_lane =
 export CTS_TOOL_ARGS = $(CTS_TOOL_ARGS_$(LEVEL))
