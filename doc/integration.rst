@@ -42,20 +42,25 @@ block, not from its clock pins. The chip's clock tree must therefore balance
 the clock pins with the block's insertion delay, so that the registers inside
 and the registers outside that talk to them see the same edge.
 
-The top's own 7,556 registers see ``clk_core`` between 534.6 and 626.3 ps at
-SS (91.6 ps of skew) and between 286.1 and 341.1 ps at FF (55.0 ps). The skew
-is imbalance, not skew that the flow made on purpose, since the tree builder
-gets no skew targets and timing repair put no buffer on a clock net. The late
-registers sit at the west end of the spine, around the tag column and the
-first data macro (``u_intake``'s request registers, ``u_miss``, ``u_lookup``'s
-allocation registers and ``u_sweep``), 12 cells below the root. Part of their
-delay comes from the cache macros' clock buffers, which the tree script
-connects to three of the tree's nets after the tree is built. The earliest are
-the spine registers of lane 1 along the north edge of the spine. The skew
-accounts for about 2,315 of the top's 4,947 hold buffers, most of them between
-the request ports and the late request registers, and takes 19 to 35 ps of
-setup slack from the paths that start at ``u_lookup.head_valid``. The top's
-worst setup paths, from the request ports to the tag macros, carry none of it.
+The top's own 7,556 registers see ``clk_core`` between 578.1 and 622.7 ps at
+SS (44.6 ps of skew) and between 316.5 and 343.5 ps at FF (27.0 ps), by the clock-group
+analysis on the sign-off parasitics. The skew is not made on purpose. The
+tree is built with the cache macros' clock pins among its sinks and a skew
+bound of 20 ps, and the clock is routed on M5 to M7, over the tag column and
+the data macros. In release 1.0.1 the skew was 91.6 ps at SS: the macros'
+clock buffers were hung on the tree after it was built, and the branches at
+the west end of the spine, routed on M4 round the macros, came out late.
+The lane's registers see their clock between 301.6 and 334.1 ps at SS and
+157.9 and 190.3 ps at FF, counted from the lane's clock pin.
+
+Hold is padded to 10 ps above the hold uncertainty in the flow, a margin
+derived from the flow's and sign-off's slack at every endpoint (run record
+"Power and area recovery"). Since release 1.1 the padding uses the kit's
+delay cells ``HB1xp67`` to ``HB4xp67`` as well as buffers, and the scan
+chains are put in order of their leaf clock nets after the tree is built,
+so that a chain link rarely crosses between leaf nets. The lane holds 1,631
+hold buffers and the top 1,593 (4,589 and 4,947 in release 1.0.1). Most of the
+top's are on the request and fill ports, whose minimum input delay is 0.
 
 Port timing budgets
 -------------------

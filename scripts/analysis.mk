@@ -168,8 +168,9 @@ skew_run = ANALYSIS_CORNER=$(1) ANALYSIS_DESIGN=txd_top ANALYSIS_LIB_LIST=$(ANAL
   grep -q '^clock groups: $(1) done' $(SKEW_DIR)/$(1).log || { grep -v 1212 $(SKEW_DIR)/$(1).log | tail -5; exit 1; }; \
   grep '^clock groups' $(SKEW_DIR)/$(1).log;
 
-# a placement estimate of the tree as built, and of the same tree with the macros' clock buffers taken off it
-SKEW_DETACH ?= clkbuf_u_*
+# a placement estimate of the tree as built, and with SKEW_DETACH, of the same tree with those instances'
+# clock inputs taken off it (1.0.1's macro clock buffers were clkbuf_u_*)
+SKEW_DETACH ?=
 skew_estimate = ANALYSIS_LIB_LIST=$(ANALYSIS_DIR)/lists/ss.list ANALYSIS_MACRO_LIBS="$(call clock_libs_top,top,ss)" \
   ANALYSIS_SDC=constraints/txd_top_func.sdc PLATFORM_DIR=$(KIT_DIR)/asap7 ESTIMATE_LAYOUT=$(SKEW_ESTIMATE_LAYOUT) \
   ESTIMATE_DETACH="$(2)" ESTIMATE_OUT=$(SKEW_DIR)/$(1).tsv $(ANALYSIS_ODB) scripts/analysis/clock_estimate.tcl \
@@ -179,9 +180,10 @@ skew_estimate = ANALYSIS_LIB_LIST=$(ANALYSIS_DIR)/lists/ss.list ANALYSIS_MACRO_L
 clock-skew: $(foreach corner,$(SKEW_CORNERS),$(ANALYSIS_DIR)/lists/$(corner).list)
 	@mkdir -p $(SKEW_DIR)
 	@$(foreach corner,$(SKEW_CORNERS),$(call skew_run,$(corner)))
-	@$(call skew_estimate,estimate,) $(call skew_estimate,estimate_detached,$(SKEW_DETACH))
+	@$(call skew_estimate,estimate,) $(if $(SKEW_DETACH),$(call skew_estimate,estimate_detached,$(SKEW_DETACH)))
 	python3 scripts/analysis/clock_groups.py --dir $(SKEW_DIR) --def $(SIGNOFF_DIR)/txd_top/layout/final.def \
-	  --netlist $(clock_netlist_top) --estimate $(SKEW_DIR)/estimate.tsv --detached $(SKEW_DIR)/estimate_detached.tsv
+	  --netlist $(clock_netlist_top) --estimate $(SKEW_DIR)/estimate.tsv \
+	  $(if $(SKEW_DETACH),--detached $(SKEW_DIR)/estimate_detached.tsv)
 
 # placed instances by kind, hold buffers by class and the threshold voltage mix of each final layout
 .PHONY: inventory
