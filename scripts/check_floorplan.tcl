@@ -359,7 +359,8 @@ proc loads {net} {
     return $found
 }
 proc follow {net} {
-    # the one SI pin or scan output behind the buffers and inverters of this net, or {} if there is none or several
+    # the one SI pin or scan output behind the buffers, delay cells and inverters of this net, or {} if there is
+    # none or several
     set found {}
     set queue [list $net]
     while {[llength $queue]} {
@@ -370,7 +371,7 @@ proc follow {net} {
             set master [[$inst getMaster] getName]
             if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend queue $output }
             }
