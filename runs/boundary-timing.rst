@@ -128,3 +128,16 @@ The eight sessions took 57.0 minutes at three side by side, one thread each: abo
 session and 24 to 26 minutes for a flat one. The session on the bad input took another 25 minutes. No layout,
 view or parasitics file was written again. Not run: the TT views against flat timing, and the other own checks
 on these layouts.
+
+Release 1.1 layouts
+-------------------
+
+``make -j 3 boundary-timing`` ran again on the layouts of release 1.1 (commit 9c32f52's flow, sign-off
+parasitics of the recorded runs) in 62 minutes beside other runs::
+
+  BOUNDARY TIMING PASS: 9696 slacks within 5 ps
+
+Every one of the 1,212 lane pins is within 5 ps in both modes at SS and FF; the largest difference is
+3.02 ps (``u_lane0/texel_data[15]``, SS setup, views pessimistic). Both sessions took the clock's port
+budgets from ``u_intake.request_block[0]`` at SS and ``u_intake.request_offset[28]`` at FF.
+

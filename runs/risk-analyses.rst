@@ -29,6 +29,23 @@ power) came out the same. The top's changed with its new grid and repair:
   included). The largest feed point carries 5.51 mA on ``VDD`` and 6.18 mA on ``VSS``; 850 of the 1,008
   ``VSS`` points carry current. The drop maps below are of this run.
 
+Rerun on the layouts of release 1.1
+-----------------------------------
+
+``make analyses`` ran again at commit 2e29ab6 on the layouts of release 1.1 (run record "Power and area
+recovery"), and ``risk-analyses-tables.rst`` now holds that run's tables. The figures that moved:
+
+- LVT reliance: the low-Vt swap left 1,417 LVT cells in the lane. With every LVT cell on the 20 worst paths
+  of each unit swapped to RVT, the worst pipe path would miss by 326.9 ps (``g_pipe[1].color_hash``),
+  against 318 ps on the 1.0.1 layout, so the swap kept the LVT cells where the slack is.
+- Keep-out: the check passes. 8 nets pass over it on M6 and M7, two of them clock nets, since the clock now
+  routes on M5 to M7, and 9 go round it.
+- Clock at SS: the top's 7,556 registers see 578.1 to 622.7 ps (44.6 ps of skew), the lane clock pins 276.9
+  to 292.3 ps, the lanes' registers in flat timing 573.2 to 621.3 ps. At FF: 316.5 to 343.5 ps (27.0 ps),
+  155.2 to 168.1 ps and 310.6 to 356.0 ps.
+- Power: 198.56 mW at the workload, 283.6 mA a rail. The largest feed point carries 5.50 mA on ``VDD`` and
+  6.09 mA on ``VSS``; 868 of the 1,008 ``VSS`` points carry current.
+
 The sections below were written on the layouts before the grid change, and their top figures (keep-out nets,
 top clock latencies, feed points) are superseded by the list above.
 

@@ -353,3 +353,19 @@ Not checked
   estimate after the tree. The arrivals without the macro buffers were estimated and not extracted.
 - The hold share takes each endpoint's worst path alone and leaves out the change in load that fewer buffers
   would bring. 99 hold buffers lie on no endpoint's worst hold path and are not in the table.
+
+Release 1.1 layout
+------------------
+
+The tree of release 1.1 takes the cache macros as sinks, is built with a skew bound of 20 ps and is routed on
+M5 to M7 (run record "Power and area recovery"). ``make clock-skew`` on its sign-off parasitics::
+
+  clock groups: 7556 registers in 24 groups, SS 578.1 to 622.7 ps, FF 316.5 to 343.5 ps
+  clock groups: 1593 hold buffers, 1392 on worst hold paths, 79 buffers' worth for skew
+
+The skew is 44.6 ps at SS and 27.0 ps at FF, around a mean of 607.0 and 332.0 ps. The west end's groups are
+no longer late: ``u_intake``'s request registers average 606.6 ps and ``u_miss``'s entries 606.7 ps at SS.
+The latest group is ``u_lookup``'s allocation registers (621.6 to 622.7 ps), one level deeper than the rest,
+and the earliest registers are a few of ``u_collect``'s collect stage (from 578.1 ps) and of the dispatch
+spine (from 582.5 ps).
+

@@ -207,5 +207,30 @@ plus the spine, its grid and the M7 to M8 vias of the top's mesh. Every marker l
      - 70,415
      - 1,333,796
 
+Release 1.1 layouts
+-------------------
+
+The lane of release 1.1 has HB delay cells, which the flow's dont-use patterns had kept out of 1.0.1. Its
+whole-die run (``make drc-lane``, 4 processes, 2 of them latch-up tiles, in the working checkout at commit
+9c32f52) found no marker outside the stock rules::
+
+  drc tiles: 16 tiles in 3254 s, slowest 2044 s, largest 2.25 GB; markers 71074, of which 0 joined from parts in several tiles (none)
+  rules run 258, markers 71074, in stock rules 71074, in other rules 0
+
+The stock rules hold 71,074 markers, 659 more than on the 1.0.1 lane: V5.M6.AUX.2 23,164, V4.M5.AUX.2
+22,658, M1.S.2 7,554, LIG.S.4-5 6,846, V2.M3.AUX.2 6,373, M4.S.5 2,748, M5.S.5 890, LIG.LISD.S.7 512, V0.S.1
+202, GATE.S.1 55, M4.S.3 48, M4.S.4 24. The release run rebuilt the lane from a new clone, and its GDS holds
+the same records as the one checked here, apart from the dates (``scripts/gds_same.py``, which fails on a
+GDS with one byte changed).
+
+The top's latch-up tiles are now 30 um (``DRC_LATCHUP_TILE_top``). On the 1.0.1 top, the latch-up tile that
+had taken 4.79 GB at 55 um took 2.68 GB as a tile of 30 um over the same place, in 1,022 s. The smaller
+tiles need about three times the latch-up work, 165 tiles with a 32 um border each, and the whole top run
+about 150,000 CPU seconds. The run on the 1.1 top (``make drc-top``, 7
+processes, 3 of them latch-up tiles, beside the sign-off runs) finished 58 of its 213 tiles in 82 minutes,
+43 latch-up tiles (largest 2.55 GB, slowest 1,087 s) and 15 rules tiles (largest 2.13 GB, slowest
+2,611 s), and was then stopped to leave the cores to the release run. A run is judged only whole, so the
+top's whole-die DRC of release 1.1 is open. At the rate seen it needs about six hours at 7 processes.
+
 Not checked here: rules that the flow's deck does not hold. It has no density or antenna rule, and sign-off
 reports that the kit has no antenna rules.
