@@ -167,6 +167,25 @@ Runs
      - 0
      - 0 outside the stock rules on the whole die (70,415 and 1,333,796 stock markers)
      - SIGNOFF PASS on both levels
+   * - Power and area recovery: chains reordered after the tree, HB delay cells, the top's macros as tree
+       sinks with a skew bound, clock on M5 to M7, low-Vt swap; recorded whole runs of both levels
+     - both
+     - sign-off
+     - +55.6 lane, +55.7 top
+     - 0
+     - +7.9 lane, +6.3 top
+     - 0
+     - lane whole die: 0 outside the stock rules; top whole die not finished
+     - hold buffers 1,631 and 1,593, LVT 1,417 and 2,186, 37.61 and 198.56 mW
+   * - Release 1.1, new clone beside the locked limits, ``make signoff SIGNOFF_FLAGS=--release``, hand-off
+     - both
+     - sign-off
+     - +55.6 lane, +55.7 top
+     - 0
+     - +7.9 lane, +6.3 top
+     - 0
+     - sign-off's windows: 0 outside the stock rules
+     - SIGNOFF PASS on both levels (the top on a second run)
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``.
