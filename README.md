@@ -17,7 +17,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 ## Status
 
 Both levels are **signed off** on the layouts of release 1.1 (commit 20ec88f): the recorded whole runs of
-`signoff/txd_lane.toml` and `signoff/txd_top.toml` at commit 9c32f52 both give SIGNOFF PASS, with no SLVT
+`signoff/txd_lane.toml` and `signoff/txd_top.toml` on the flow of commit 9c32f52 both give SIGNOFF PASS, with no SLVT
 instance at either level, and the release run from a new clone beside the locked limits gives SIGNOFF PASS
 at both levels under the release bars with the same figures. Release 1.1 recovers the hold padding and the
 low-Vt cells that release 1.0.1 carried, with no change of RTL, constraints, outline or limits. The flow's
@@ -28,7 +28,7 @@ utilization fell to 49.9% against the specification's 52% with the die held.
 ## Targets and results
 
 Figures from the recorded whole sign-off runs of commit 9c32f52 (`signoff run --record`, in
-`runs/signoff.csv`), the testbench's workload run, and the project's own checks and analyses on the same
+`runs/signoff.csv`; the lane's ran on the flow of 72273ef, which builds the same lane), the testbench's workload run, and the project's own checks and analyses on the same
 layouts; the release 1.1 run (20ec88f) gave the same figures. Slacks are at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, in both modes, with 5% OCV, 35 ps setup and 8 ps hold
 uncertainty.
@@ -46,7 +46,7 @@ uncertainty.
 | Die area (goal) | lane <= 20,720 um2, top <= 140,100 um2 | 20,719 um2 | 138,770 um2 |
 | Static IR drop | lane 0.6%, top 1.9% (2.5% in all) | 0.47% (VSS), 0.45% (VDD) | 1.44% (VSS), 1.32% (VDD), lanes loaded |
 | Power at the workload | | 37.61 mW | 198.56 mW, lanes included |
-| Clock skew at the top's registers (clock-group analysis) | | 32.5 ps SS, 32.4 ps FF (lane registers) | 44.6 ps SS, 27.0 ps FF |
+| Clock skew at the level's own registers (sign-off parasitics) | | 32.5 ps SS, 32.4 ps FF | 44.6 ps SS, 27.0 ps FF (clock-group analysis) |
 | Hold buffers | | 1,631 | 1,593 |
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,644 | 23,968 own (138,544 all levels) |
 | SRAM macros | 34 | 6 x 4 | 10 |
