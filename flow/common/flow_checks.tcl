@@ -28,4 +28,15 @@ foreach inst $macros {
         }
     }
 }
-puts "flow checks: constraints complete, supplies connected, [llength $macros] macros legal"
+# port buffers within reach of their pins, where the level asks for it
+set reach_note ""
+if {[info exists ::env(PORT_BUFFER_REACH)]} {
+    source flow/common/port_buffers.tcl
+    lassign [port_buffer_reach] count worst name
+    if {$count == 0} { error "no port buffer found" }
+    if {$worst > $::env(PORT_BUFFER_REACH)} {
+        error "port buffer of $name stands [format %.2f $worst] um from its pin, more than $::env(PORT_BUFFER_REACH)"
+    }
+    set reach_note ", $count port buffers within [format %.2f $worst] um of their pins"
+}
+puts "flow checks: constraints complete, supplies connected, [llength $macros] macros legal$reach_note"

@@ -16,6 +16,10 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+if {[info exists ::env(PORT_BUFFER_REACH)]} {
+    source flow/common/port_buffers.tcl
+    place_port_buffers
+}
 detailed_placement
 
 # setup repair on the placed wires

@@ -33,3 +33,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 # leakage recovery: setup slack at ss that the swap of low-vt cells to rvt keeps
 export VT_SWAP_SETUP_MARGIN = 60
+
+# Port buffers stand in front of their pins (flow/common/port_buffers.tcl), so that the timing views count
+# no wire between buffer and pin twice; the flow checks hold each within this many um of its pin.
+export PORT_BUFFER_REACH = 4
