@@ -1,18 +1,18 @@
 name,figure,value
 txd_lane,bench_resident_latency_cycles,14
 txd_lane,bench_texels_per_cycle,8
-txd_lane,cell_area_um2,5207.93
+txd_lane,cell_area_um2,5246.73
 txd_lane,core_area_um2,19491.1
 txd_lane,die_area_um2,20127.7
 txd_lane,excepted_endpoints,0
 txd_lane,exceptions,4
-txd_lane,hold_slack_ns,0.008737
+txd_lane,hold_slack_ns,0.009293
 txd_lane,period_ns,1.176
-txd_lane,power_mw,37.5838
-txd_lane,setup_slack_ns,0.054943
+txd_lane,power_mw,37.5648
+txd_lane,setup_slack_ns,0.061067
 txd_lane,synth_cells,28644
 txd_lane,timed_endpoints,30896
-txd_lane,wire_length_um,376592
+txd_lane,wire_length_um,381108
 txd_top,bench_resident_latency_cycles,14
 txd_top,bench_texels_per_cycle,8
 txd_top,cell_area_um2,5919.99
