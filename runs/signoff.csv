@@ -15,16 +15,16 @@ txd_lane,timed_endpoints,30896
 txd_lane,wire_length_um,381108
 txd_top,bench_resident_latency_cycles,14
 txd_top,bench_texels_per_cycle,8
-txd_top,cell_area_um2,5919.99
+txd_top,cell_area_um2,5970.85
 txd_top,core_area_um2,119960
 txd_top,die_area_um2,121474
 txd_top,excepted_endpoints,860
 txd_top,exceptions,48
-txd_top,hold_slack_ns,0.007714
+txd_top,hold_slack_ns,0.007403
 txd_top,max_delays_ns,1.176
 txd_top,period_ns,1.176
-txd_top,power_mw,199.084
-txd_top,setup_slack_ns,0.052992
+txd_top,power_mw,198.899
+txd_top,setup_slack_ns,0.043465
 txd_top,synth_cells,23968
 txd_top,timed_endpoints,35602
-txd_top,wire_length_um,487544
+txd_top,wire_length_um,479592
