@@ -495,6 +495,19 @@ requirements and the new Floorplan section only, on the outline as built.
      - A release run starts only once the working checkout's runs have ended,
        and processes are stopped by their own numbers only.
      - Release 1.2 run.
+   * - DR-35
+     - The lane's timing views put ``texel_data[22]`` 7.48 ps away from flat
+       timing at SS (the boundary check allows 5 ps): timing-driven placement
+       had drawn the lane's port buffers up to 30 um inside its edge, and the
+       view counted the wire from an output buffer to its pin twice, in the
+       arcs and as 1.71 fF of output pin capacitance.
+     - serious
+     - After placement the flow puts each port buffer on the core's edge in
+       front of its pin, and its checks fail a layout with a port buffer more
+       than 4 um from its pin.
+     - ``make boundary-timing`` on the release 1.2.1 layouts; the flow
+       checks at placement, tree and finish, seen to fail on the 1.2 lane
+       (``scan_in[0]`` 30.2 um).
 
 Mutation check
 --------------

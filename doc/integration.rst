@@ -270,8 +270,12 @@ use M1 to M6. M8 and M9 carry only the block's power grid.
 
 Each lane (``txd_lane``) is 192.132 x 104.76 um, with its 306 signal pins on
 its south edge on M5, between x 113.4 and 191.05 um of the lane, and its
-supply pins on M6 straps 5.4 um apart across its whole width. The lanes
-stand as follows, with their pin edges facing the spine.
+supply pins on M6 straps 5.4 um apart across its whole width. Every signal
+pin but ``clk_core``, ``scan_en`` and ``test_mode`` (the clock and the two
+ports held by case analysis) is driven or received by a buffer of its own within
+4 um of the pin (2.09 um at most on the layout of release 1.2.1), so the
+lane's timing views give each output pin at most 0.27 fF of capacitance of
+its own. The lanes stand as follows, with their pin edges facing the spine.
 
 .. list-table::
    :header-rows: 1

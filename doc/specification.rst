@@ -756,7 +756,10 @@ layouts of that run. The own checks are the floorplan and scan targets on the
 final layouts, the threshold-voltage mix, the four-state simulation, scan shift
 through every chain and flat timing (``make own-checks``), the lanes' timing
 views against flat timing at every lane pin (``make boundary-timing``), and the
-flow's design-rule deck on the whole die of both levels (``make drc-lane
-drc-top``), which no marker outside the stock classes may fail. Until then every miss stands in ``signoff/pending`` with its
+flow's design-rule deck on the whole die of both levels (``make drc-lane``,
+and ``make drc-top`` or ``make drc-reuse-top``, which takes the lanes'
+interiors from the lane's own run and is shown exact in the run record
+"Whole-die DRC of the top from the lane's own run"), which no marker outside
+the stock classes may fail. Until then every miss stands in ``signoff/pending`` with its
 figure, and the design is not signed off, even where each level alone gives
 SIGNOFF PASS.

@@ -141,3 +141,48 @@ Every one of the 1,212 lane pins is within 5 ps in both modes at SS and FF; the 
 3.02 ps (``u_lane0/texel_data[15]``, SS setup, views pessimistic). Both sessions took the clock's port
 budgets from ``u_intake.request_block[0]`` at SS and ``u_intake.request_offset[28]`` at FF.
 
+
+Release 1.2 layouts and the port buffers
+----------------------------------------
+
+On the layouts of release 1.2 (commit 3795f67, release run) the check failed: six checks were over 5 ps, all
+at ``texel_data[22]`` of the four lanes at SS, the largest 7.48 ps (``u_lane0``, setup, the view's slack
+743.56 ps against 751.04 ps flat; hold 4.99 ps the other way). The view gave that pin 1.71 fF of pin
+capacitance, against 0.17 to 0.20 fF at its neighbours, and its arcs came out 3 to 7 ps slower than flat
+timing at both ends.
+
+Cause. The timing view of an output pin carries the lane's wire from the port's buffer to the pin twice: in
+the arcs, which were timed with that wire, and again as the pin's own capacitance, which the top adds to the
+load it puts on those arcs. The wire is short where the buffer stands at its pin. On the 1.2 lane the port
+buffers had been drawn inward by the timing-driven placement after ``buffer_ports`` (flow, placement stage):
+95 of 303 stood more than 5 um from their pins, ``scan_in[0]`` 30.2 um, ``texel_data[17]`` 12.8 um and
+``texel_data[22]`` 10.8 um (x plus y, buffer centre to pin centre). The output pins' capacitances in the 1.2
+view followed those distances (``scan_out[0]`` 2.39 fF, ``texel_data[17]`` 2.08, ``texel_data[16]`` 1.86,
+``texel_data[22]`` 1.71). Why ``texel_data[22]`` alone went over 5 ps, and not ``texel_data[17]`` with more
+capacitance, was not traced; its top net is short with one load, so the doubled capacitance is a larger part
+of its load there.
+
+Fix (``flow/common/port_buffers.tcl``, lane only through ``PORT_BUFFER_REACH`` in the lane's
+``backend.mk``). After the incremental placement that follows the port buffering, each port buffer is put on
+the core's edge in front of its pin, and the detailed placement after it legalizes the buffers there. The
+flow checks at placement, after the tree and at the finish fail a layout with a port buffer more than 4 um
+from its pin. On the 1.2 lane that check fails as it must::
+
+  Error: reachcheck.tcl, 4 port buffer of scan_in[0] stands 30.20 um from its pin, more than 4
+
+On the new lane all 303 port buffers stand within 2.09 um of their pins (``clk_core``, ``scan_en`` and
+``test_mode`` have none), and the largest output pin capacitance in the SS view is 0.26 fF
+(``texel_data[32]``). The lane's die, pins and LEF are unchanged; the flow's routed setup slack is +60.2 ps
+(+60.0 before), and sign-off's +61.1 ps (+54.9).
+
+Release 1.2.1 layouts
+~~~~~~~~~~~~~~~~~~~~~
+
+``make -j 4 boundary-timing`` in the release 1.2.1 run (commit 315ec8d, new clone, its own sign-off
+parasitics) took 34 minutes beside the top's whole-die DRC::
+
+  func   ss     setup  u_lane3/texel_valid[0]               657.34     658.41      -1.07
+  BOUNDARY TIMING PASS: 9696 slacks within 5 ps
+
+Every one of the 1,212 lane pins is within 1.07 ps in both modes at SS and FF (3.02 ps on the 1.1 layouts,
+7.48 ps on 1.2); no hold difference reaches 1 ps.

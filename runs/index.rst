@@ -252,10 +252,39 @@ Runs
      - lane whole die: 0 outside the stock rules (73,496 stock markers); top whole die not run
      - SIGNOFF PASS on both levels, figures the same as the recorded runs; boundary check fails at
        ``texel_data[22]`` (7.48 ps against 5 ps)
+   * - Release 1.2.1 lane with its port buffers at the pins: recorded whole run
+     - lane
+     - sign-off
+     - +60.2 (flow), +61.1 (sign-off)
+     - 0
+     - +9.9 (flow), +9.3 (sign-off)
+     - 0
+     - whole die: 0 outside the stock rules (74,554 stock markers)
+     - SIGNOFF PASS, 52.4% utilization, 303 port buffers within 2.09 um of their pins
+   * - Release 1.2.1 top on the new lane views: recorded whole run
+     - top
+     - sign-off
+     - +45.3 (flow), +43.5 (sign-off)
+     - 0
+     - +10.1 (flow), +7.4 (sign-off)
+     - 6 gcell edges
+     - sign-off's windows: 0 outside the stock rules
+     - SIGNOFF PASS, 198.90 mW; skew 61.0 / 41.6 ps
+   * - Release 1.2.1, new clone beside the locked limits, ``make signoff SIGNOFF_FLAGS=--release``, whole-die
+       DRC of both levels, boundary timing, hand-off
+     - both
+     - sign-off, DRC
+     - +61.1 lane, +43.5 top
+     - 0
+     - +9.3 lane, +7.4 top
+     - 0
+     - lane whole die: 0 outside the stock rules; top whole die: running
+     - SIGNOFF PASS on both levels, figures the same as the recorded runs; boundary check passes (1.07 ps)
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``. Run records of release 1.2: ``outline-1.2.rst``, ``drc-reuse.rst`` and
-``release-1.2.rst``.
+``release-1.2.rst``; of release 1.2.1: ``release-1.2.1.rst`` and the section "Release 1.2 layouts and the
+port buffers" of ``boundary-timing.rst``.
 
 RTL freeze is declared at commit 3b1de3b, the last change to ``rtl/``, after both levels were routed and run
 through sign-off; later RTL changes need a reason from a report, a review or a failing test.

@@ -186,10 +186,14 @@ stopped full run had finished, it gave the same markers, rule by rule (223,161 a
 rule tiles, none in the latch-up tiles). Its probe catches an M2 area error planted in a lane's edge band and
 one in the spine, each once. The latch-up rule, about half of the run, grows devices by 30 um and reaches
 over 60 um, more than half a lane, so it still runs on the whole die, and the method saves only about a sixth.
-Neither run has been made on the whole 1.2 top (``signoff/pending``, row ``drc-top``).
+Neither run has been made on the whole 1.2 top. Release 1.2.1, which changes only the lane's port buffers on
+this outline, ran the method on its whole top (run record "Release 1.2.1 run").
 
 Before and after
 ----------------
+
+The table compares the 1.1 and 1.2 layouts. Release 1.2.1 keeps this outline and lays both levels out again
+with the lane's port buffers at their pins; its figures, against 1.2's, are in run record "Release 1.2.1 run".
 
 .. list-table:: Release 1.1 against release 1.2 (recorded runs, make inventory, make clock-skew, make clock-latency, make power-summary)
    :header-rows: 1
