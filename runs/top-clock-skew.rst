@@ -369,3 +369,73 @@ The latest group is ``u_lookup``'s allocation registers (621.6 to 622.7 ps), one
 and the earliest registers are a few of ``u_collect``'s collect stage (from 578.1 ps) and of the dispatch
 spine (from 582.5 ps).
 
+
+Release 1.2.1 layout and two trials of a clock balance step
+-----------------------------------------------------------
+
+``make clock-skew`` on the release 1.2.1 run's sign-off parasitics::
+
+  clock groups: 7556 registers in 24 groups, SS 583.5 to 644.5 ps, FF 319.5 to 361.1 ps
+
+The skew is 61.0 ps at SS and 41.6 ps at FF (58.0 and 36.3 ps on release 1.2). The tree builder's estimate
+puts every group between 637 and 646 ps. On sign-off's parasitics the registers between x = 150 and 300 um,
+in the middle of the spine, are earliest (means 589.9 to 607.7 ps at SS), and those west of x = 50 um latest
+(mean 630.3 ps). The same registers, timed in the router on the same tree with three estimates (SS, late
+rising arrival at the 7,556 register clock pins)::
+
+  placement estimate (clock wires at M5's resistance)    631.8 to 654.0 ps, 22.3 ps of skew
+  global routes (each layer's own resistance)             636.3 to 709.6 ps, 73.3 ps
+  sign-off's parasitics (routed layout)                   583.3 to 644.5 ps, 61.2 ps
+
+The placement estimate, by which the flow judges the tree builder's balance, sees a third of the skew; the
+global routes see it, with the same earliest registers (``u_dispatch.g_lane[1].spine_data``) as sign-off.
+
+Trial step (``flow/common/clock_balance.tcl``, called from the global-route stage only when
+``CLOCK_BALANCE_CELL`` is set; no level sets it, so the flow of release 1.2.1 is unchanged). After the
+first global route it times the clock on the routes, finds from the root down the tree nodes (clock
+buffers and clock gates) whose registers all arrive more than a tolerance before the latest register,
+and puts BUFx4 cells in front of each, as many as fit under the latest arrival at an assumed step. Nodes
+above a hardened block's clock pin are held, since the lanes are balanced by their own buffer; nodes above
+macros alone are not. It runs in rounds, each one routed incrementally and timed again, before the stage's
+repairs. Two trials on the 1.2.1 top from its tree (``OUT=build/top-B`` and ``build/top-C``), each taken
+through routing, sign-off's parasitics (``signoff run ... --only parasitics``) and ``make clock-skew``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells
+     - Skew on the routes after the step (ps)
+     - Skew at sign-off SS / FF (ps)
+     - Flow setup after the ECO stage (ps)
+     - LVT, hold buffers
+   * - 1.2.1 as released
+     - 0
+     - 73.3 (none)
+     - 61.0 / 41.6
+     - +45.3
+     - 6,516, 1,838
+   * - B: step 30 ps, up to 2 cells a node, 3 rounds, macros held (``CLOCK_BALANCE_HOLD_MACROS=1``)
+     - 125
+     - 40.9 after two rounds, 38.1 after three
+     - 53.3 / 30.5
+     - +40.8
+     - 6,881, 1,541
+   * - C: step 40 ps, 1 cell a node, 3 rounds, macros free
+     - 78
+     - 38.2
+     - 55.5 / 33.9
+     - +50.0
+     - 3,276, 1,557
+
+Each trial was run as ``make -f flow/common/stages.mk LEVEL=top OUT=build/top-B finish`` with
+``CLOCK_BALANCE_CELL=BUFx4_ASAP7_75t_R CLOCK_BALANCE_ROUNDS=3 CLOCK_BALANCE_CLOCK=clk_core
+CLOCK_BALANCE_TOLERANCE_PS=15`` and the step and cell count above. The skew on the routes after the step
+was read in a session of its own on the same tree (the stage log gives each round's start). Both trials
+reduce the skew, neither meets 45 and 30 ps. The routes' estimate does not follow sign-off's
+extraction closely enough: in B the middle of the spine came out late (671.9 ps mean between x = 150 and
+200 um) where the routes had shown it on time, and in C the east end (``u_collect``, 3,194 registers) came
+out late (650.0 ps mean) and the west end early (625.7 ps), with up to 40 ps between the registers of one
+50 um strip. A balance step needs the extracted arrivals: a clock ECO on the routed layout, timed on the
+extraction, is the next thing to try. Neither trial was taken to sign-off, so neither is a candidate
+layout; both stay out of the release.

@@ -21,6 +21,20 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt 
 estimate_parasitics -global_routing
 set stage 5_1_grt_before_repair
 source flow/common/report_stage.tcl
+
+# trial step: delay cells in front of the tree nodes whose registers all arrive early on the routes' layers
+if {[info exists ::env(CLOCK_BALANCE_CELL)] && $::env(CLOCK_BALANCE_CELL) ne ""} {
+    source flow/common/clock_balance.tcl
+    for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+        global_route -start_incremental
+        clock_balance
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    set stage 5_1_grt_balanced
+    source flow/common/report_stage.tcl
+}
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(CASE_PORTS)]
 repair_design -slew_margin $::env(SLEW_MARGIN)
