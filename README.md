@@ -92,7 +92,11 @@ Open and known weaknesses:
   after extraction than it estimates. Three trials on release
   1.2 did not meet the aim: no non-default rule on the tree (68.5 and 37.7 ps), 60 um between tree buffers
   (52.6 and 42.5 ps, with 120 ps more insertion delay and setup down to +28.8 ps in the flow) and the clock
-  wire layer of the estimate (the tree builder ignores it). Release 1.2.1 changed no tree setting.
+  wire layer of the estimate (the tree builder ignores it). On the 1.2.1 top two trials of a balance step
+  at global route, which puts delay cells in front of the tree nodes whose registers arrive early on the
+  routes, reached 53.3 / 30.5 and 55.5 / 33.9 ps: the routes' estimate does not follow extraction closely
+  enough ([runs/top-clock-skew.rst](runs/top-clock-skew.rst)). The step is in the flow, off; a clock ECO
+  timed on the extraction is the next thing to try.
 - `make hold-margin` asks 12 ps for the lane and 14 ps for the top against the 10 ps set: near-critical
   endpoints' flow hold slack exceeds sign-off's by up to 8.8 and 11 ps. Sign-off's hold slack is still
   +9.3 and +7.4 ps; raising the margin needs another layout of both levels.
