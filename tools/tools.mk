@@ -17,3 +17,6 @@ route_command = $(PNR) -threads $(ROUTE_THREADS) -exit
 CTS_TOOL_ARGS_top = -max_skew 20
 CTS_TOOL_ARGS_lane =
 export CTS_TOOL_ARGS = $(CTS_TOOL_ARGS_$(LEVEL))
+
+# the detailed-route stage's repair on extracted wires is laypnr's own command, kept in this hook
+export ROUTE_REPAIR_TCL = tools/route_repair.tcl
