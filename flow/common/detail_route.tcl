@@ -11,9 +11,11 @@ if {$::env(HOLD_CELLS) ne ""} { unset_dont_use $::env(HOLD_CELLS) }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
-# repair on extracted wires, hold only where it misses the margin; each round is routed again
-repair_routed_timing -extract_args "-ext_model_file $platform/rcx_patterns.rules" -repair_args [list -skip_pin_swap {*}$setup_margin] \
-    -hold_margin $::env(HOLD_MARGIN) -hold_args [list -hold_missed_only {*}$setup_margin]
+# repair on extracted wires, hold only where it misses the margin, each round routed again: the router's own
+# command, in the hook that ROUTE_REPAIR_TCL names; without it the stage routes without that repair
+if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
+    source $::env(ROUTE_REPAIR_TCL)
+}
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna.txt
 check_placement

@@ -156,7 +156,7 @@ $(OUT)/5_1_grt.odb: $(OUT)/stamps/grt.sum
 	@cat $(REPORTS_DIR)/5_1_grt_timing_summary.txt
 
 # detailed route and repair on extracted wires
-ROUTE_INPUTS = $(OUT)/5_1_grt.odb $(SDC_FILE) $(HOLD_SDC_FILES) flow/common/detail_route.tcl flow/common/corners.tcl \
+ROUTE_INPUTS = $(OUT)/5_1_grt.odb $(SDC_FILE) $(HOLD_SDC_FILES) flow/common/detail_route.tcl $(ROUTE_REPAIR_TCL) flow/common/corners.tcl \
 	flow/common/report_stage.tcl flow/$(LEVEL)/config.mk flow/$(LEVEL)/backend.mk \
 	$(LEVEL_VIEWS) $(CORNER_VIEWS)
 $(OUT)/stamps/route.sum: FORCE | $(OUT)/5_1_grt.odb
