@@ -11,6 +11,11 @@ if {$::env(HOLD_CELLS) ne ""} { unset_dont_use $::env(HOLD_CELLS) }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
+# trial: the routed clock tree evened out by the router's own command, in the hook that CLOCK_REPAIR_TCL names
+if {[info exists ::env(CLOCK_REPAIR_TCL)] && $::env(CLOCK_REPAIR_TCL) ne ""} {
+    source $::env(CLOCK_REPAIR_TCL)
+}
+
 # repair on extracted wires, hold only where it misses the margin, each round routed again: the router's own
 # command, in the hook that ROUTE_REPAIR_TCL names; without it the stage routes without that repair
 if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
