@@ -436,6 +436,33 @@ reduce the skew, neither meets 45 and 30 ps. The routes' estimate does not follo
 extraction closely enough: in B the middle of the spine came out late (671.9 ps mean between x = 150 and
 200 um) where the routes had shown it on time, and in C the east end (``u_collect``, 3,194 registers) came
 out late (650.0 ps mean) and the west end early (625.7 ps), with up to 40 ps between the registers of one
-50 um strip. A balance step needs the extracted arrivals: a clock ECO on the routed layout, timed on the
-extraction, is the next thing to try. Neither trial was taken to sign-off, so neither is a candidate
-layout; both stay out of the release.
+50 um strip. A balance step needs the extracted arrivals.
+
+Two more trials did that with the router's own repair of a routed tree, which evens out the tree on
+extracted wires, routes again what it changes and keeps a round only as its judge allows. It stands in a
+hook of the detailed-route stage, named only on the command line (``CLOCK_REPAIR_TCL=<the hook>
+CLOCK_REPAIR_MAX_SKEW=40 CLOCK_REPAIR_ROUNDS=2``, ``OUT=build/top-R`` and ``build/top-R2``), from the 1.2.1
+top's global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Skew at sign-off SS / FF (ps)
+     - Flow after the ECO stage: setup, hold FF (ps)
+     - LVT, hold buffers
+   * - R: the repair after the stage's repair on extracted wires
+     - 39.2 / 38.9
+     - +37.9, -27.2
+     - 
+   * - R2: the repair before the stage's repair on extracted wires
+     - 39.2 / 39.0 (611.9 to 651.1 and 329.2 to 368.2 ps)
+     - +37.9, +10.2
+     - 7,031, 1,834
+
+The repair's own log counts all clk_core sinks: 99.4 ps of skew on the routed tree, 86.0 ps after its kept
+round, which left 27.1 ps of hold missed. In R that stayed to the end; in R2 the stage's repair on extracted
+wires mended it. R2 meets 45 ps at SS but not 30 ps at FF, and its flow setup slack, +37.9 ps, lies under
+the +40 ps that the top's sign-off must keep (the flow's slack has come within 2 ps of sign-off's on the
+recorded layouts). Neither trial was taken through sign-off's timing, so neither is a candidate layout; all
+four stay out of the release. The next trial would hold the FF skew as well and leave setup its margin.

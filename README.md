@@ -95,8 +95,10 @@ Open and known weaknesses:
   wire layer of the estimate (the tree builder ignores it). On the 1.2.1 top two trials of a balance step
   at global route, which puts delay cells in front of the tree nodes whose registers arrive early on the
   routes, reached 53.3 / 30.5 and 55.5 / 33.9 ps: the routes' estimate does not follow extraction closely
-  enough ([runs/top-clock-skew.rst](runs/top-clock-skew.rst)). The step is in the flow, off; a clock ECO
-  timed on the extraction is the next thing to try.
+  enough. The router's own repair of the routed tree, on extracted wires, reached 39.2 / 39.0 ps in a
+  third trial, with flow setup slack down to +37.9 ps, so it meets the SS aim only
+  ([runs/top-clock-skew.rst](runs/top-clock-skew.rst)). Both steps are in the flow, off; no trial went
+  through sign-off's timing.
 - `make hold-margin` asks 12 ps for the lane and 14 ps for the top against the 10 ps set: near-critical
   endpoints' flow hold slack exceeds sign-off's by up to 8.8 and 11 ps. Sign-off's hold slack is still
   +9.3 and +7.4 ps; raising the margin needs another layout of both levels.
