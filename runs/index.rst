@@ -278,7 +278,7 @@ Runs
      - 0
      - +9.3 lane, +7.4 top
      - 0
-     - lane whole die: 0 outside the stock rules; top whole die: running
+     - lane whole die: 0 outside the stock rules; top whole die: 0 outside the stock rules (1,183,602 stock markers, ``make drc-reuse-top``)
      - SIGNOFF PASS on both levels, figures the same as the recorded runs; boundary check passes (1.07 ps)
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by

@@ -40,8 +40,9 @@ records of the lane, 19,168,071 of the top).
      - BOUNDARY TIMING PASS: 9,696 slacks within 5 ps, the largest difference 1.07 ps
      - 34 minutes
    * - ``make -f flow/common/stages.mk LEVEL=top drc-reuse`` (9 and 6 processes)
-     - running when this was written
-     - 
+     - 242 tiles, 1,183,602 markers, all in 16 stock rules (179,304 of them from the lane's run): no
+       marker outside ``drc_stock.txt``
+     - 126 minutes (61,801 tile seconds, largest tile 2.55 GB)
    * - ``make handoff HANDOFF_UPDATE=1``
      - 37 views, ``handoff/manifest.tsv``
      - 1 minute
@@ -53,7 +54,23 @@ copy in the top's GDS equals the lane's own GDS (165 cells, 457,681 shapes, the 
 and that the lane's report is the sealed run of that GDS; the other 71 outputs, the latch-up rule among them,
 ran on the whole die in 242 tiles.
 
+Excerpts of the run's log (``6_drc_reuse.log``) and of ``reports/6_drc_reuse_summary.txt``::
 
+  drc reuse: band 2.256 um; 71 outputs run on the whole die, 193 take the lane interiors from the lane's run; ACTIVE.LUP.1 runs on the whole die
+  drc reuse: 242 tiles, 61801 tile seconds, in 7556 s; markers 1183602, of which 179304 from the lane's run and 0 joined from parts (0 parts from the lane's run)
+  rule                      markers  class
+  V7.M8.AUX.2                690102  stock
+  V5.M6.AUX.2                174071  stock
+  V4.M5.AUX.2                140366  stock
+  ...
+  LIG.SDT.S.8                    20  stock
+
+  rules run 258, markers 1183602, in stock rules 1183602, in other rules 0
+
+The run took 61,801 tile seconds, well under the 105,000 to 131,000 expected from tiles of the 1.1 top,
+which were timed on a machine loaded by another sign-off run; the 1.2 top is also 12.5% smaller. Where the
+rest of the difference comes from was not measured. The largest tile, a 30 um latch-up tile, peaked at
+2.55 GB.
 
 Figures
 -------
@@ -127,7 +144,7 @@ Slacks at sign-off, SS setup and FF hold in both modes. Before: release 1.2 run 
      - 0 (73,496 stock)
      - 0 (74,554 stock)
      - not run
-     - running
+     - 0 (1,183,602 stock)
 
 Sources: ``runs/signoff.csv`` and the release run's ``report.json`` for slack, power, IR and wire length;
 ``make inventory`` for hold buffers and Vt; the lane's skew from ``make analyses`` (clock insertion delay

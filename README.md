@@ -16,15 +16,18 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The design is **not signed off** yet at release 1.2.1 (commit 315ec8d): the top's whole-die DRC of its release run had not finished when this was written. Signed off means that one `make signoff` run gives SIGNOFF PASS at every level and the
-project's own checks pass (specification, Sign-off). In the release 1.2.1 run, from a new clone beside the
-locked limits, both levels give SIGNOFF PASS with no SLVT instance and the recorded figures, the project's
-own checks pass (the lane's utilization 52.4% among them), every lane pin of the lanes' timing views is
-within 1.07 ps of flat timing, and the flow's DRC deck finds no marker outside the stock rules on the whole
-lane ; the top's whole-die DRC is still running. Open in `signoff/pending`: the top's clock skew at its own registers is 61.0 ps at SS
-and 41.6 ps at FF, over the 45 and 30 ps aimed at. Release 1.2.1 puts the lane's port buffers at their pins;
-release 1.2 sized the lane again for 52% and shrank the top around it from 138,770 to 121,474 um2, with no
-RTL, constraint or test change in either.
+The design is **signed off** at release 1.2.1 (commit 315ec8d). Signed off means that one `make signoff`
+run gives SIGNOFF PASS at every level and the project's own checks pass on its layouts (specification,
+Sign-off). In the release 1.2.1 run, from a new clone beside the locked limits, both levels give SIGNOFF
+PASS with no SLVT instance and the recorded figures; the project's own checks pass (the lane's utilization
+52.4% among them); every lane pin of the lanes' timing views is within 1.07 ps of flat timing; and the
+flow's DRC deck finds no marker outside the stock rules on the whole lane (74,554 stock markers) and on the
+whole top (1,183,602, lanes included). Open in `signoff/pending`: the top's clock skew at its own
+registers, 61.0 ps at SS and 41.6 ps at FF, misses the release aim of 45 and 30 ps (an aim, not a sign-off
+check). Release 1.2.1 puts the lane's port buffers at their pins; release 1.2 sized the lane again for 52%
+and shrank the top around it from 138,770 to 121,474 um2, with no RTL, constraint or test change in either.
+Figures below come from the recorded runs at commits 52b9059 (lane) and 315ec8d (top) and from the release
+run of 315ec8d; later commits change records, documents and trial steps that are off.
 
 ## Targets and results
 
@@ -52,7 +55,7 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner 
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,644 | 23,968 own (138,544 all levels) |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 in 44 of 220 windows | 0 in 248 of 1,240 windows |
-| DRC, whole die, flow's deck in tiles (own check) | no marker beyond a stock block's | 0 (74,554 markers, all in stock rules) | running (release 1.2.1 run) |
+| DRC, whole die, flow's deck in tiles (own check) | no marker beyond a stock block's | 0 (74,554 markers, all in stock rules) | 0 (1,183,602 markers, all in stock rules, lanes included) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 | Flat timing across the levels (own check) | >= 0 | | func SS +31.4 ps setup, FF +7.4 ps hold; shift pass |
@@ -75,7 +78,9 @@ Closed:
   [runs/boundary-timing.rst](runs/boundary-timing.rst)).
 - The project's own checks on the 1.2.1 layouts (`make own-checks`, release run): floorplan and scan targets,
   Vt mix, four-state runs, scan shift through every chain, flat timing.
-- The flow's DRC deck on the whole die: the lane (`make drc-lane`, 74,554 markers, all stock) ; the top's is still running.
+- The flow's DRC deck on the whole die, in the release 1.2.1 run: the lane (`make drc-lane`, 74,554
+  markers, all stock) and the top (`make drc-reuse-top`, 1,183,602 markers, all stock, the lanes' interiors
+  taken from the lane's run; [runs/release-1.2.1.rst](runs/release-1.2.1.rst)).
 - `make analyses`, `make inventory`, `make clock-skew` and `make hold-margin` on the 1.2.1 layouts
   (release run).
 - Texel pipes at one and three, the analyses of the requirements' known risks, the Murphi models, and the
@@ -83,7 +88,6 @@ Closed:
 
 Open and known weaknesses:
 
-- The whole-die DRC of the 1.2.1 top (`signoff/pending`, row `drc-top`): running in the release clone by the lane-reuse method.
 - The top's clock skew at its own registers, 61.0 ps at SS and 41.6 ps at FF against 45 and 30 ps
   (`signoff/pending`, row `skew-top`; 58.0 and 36.3 ps on release 1.2). The tree builder's own estimate puts
   every register group between 637 and 646 ps, but on sign-off's parasitics the registers in the middle of
@@ -140,15 +144,17 @@ timing. Outline, floorplan, pins, grid, RTL, constraints, tests and limits are t
 | Clock skew SS / FF (own registers) | 45.3 / 32.0 ps | 55.3 / 42.0 ps | 58.0 / 36.3 ps | 61.0 / 41.6 ps |
 | Power at the workload | 37.58 mW | 37.56 mW | 199.08 mW | 198.90 mW |
 | Static IR drop VDD / VSS | 0.43 / 0.43% | 0.48 / 0.43% | 1.39 / 1.40% | 1.39 / 1.40% |
-| Whole-die DRC, markers outside the stock rules | 0 | 0 | not run | running |
+| Whole-die DRC, markers outside the stock rules | 0 | 0 | not run | 0 (1,183,602 stock) |
 
 From a new clone beside the locked limits, with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
 gave **SIGNOFF PASS** for `txd_lane` (29 checks, `lock` 3 of 3, 16 of 16 recorded figures the same) and
-`txd_top` (30 checks, 17 of 17 the same) in 46 minutes with the project's own checks, which all passed. In
-the same clone the lane's whole-die DRC passed (74,554 markers, all stock), `make boundary-timing` passed
-(every lane pin within 1.07 ps), the top's whole-die DRC was still running when this was written, and `make handoff` rewrote `handoff/manifest.tsv`. Both levels'
-GDS equal the working checkout's record by record.  The run is recorded in
-[runs/release-1.2.1.rst](runs/release-1.2.1.rst).
+`txd_top` (30 checks, 17 of 17 the same) in 46 minutes with the project's own checks, which all passed. In the
+same clone the lane's whole-die DRC passed (74,554 markers, all stock), `make boundary-timing` passed (every
+lane pin within 1.07 ps), the top's whole-die DRC passed (`make drc-reuse-top`, 1,183,602 markers, all stock),
+and `make handoff` rewrote `handoff/manifest.tsv`. Both levels' GDS equal the working checkout's record by
+record. The design is signed off there: both levels give SIGNOFF PASS in one `make signoff` run and every own
+check passes on its layouts. The top's clock skew misses its release aim (open items above). The run is
+recorded in [runs/release-1.2.1.rst](runs/release-1.2.1.rst).
 
 ## Release 1.2
 
