@@ -90,19 +90,19 @@ Open and known weaknesses:
 
 - The top's clock skew at its own registers, 61.0 ps at SS and 41.6 ps at FF against 45 and 30 ps
   (`signoff/pending`, row `skew-top`; 58.0 and 36.3 ps on release 1.2). The tree builder's own estimate puts
-  every register group between 637 and 646 ps, but on sign-off's parasitics the registers in the middle of
-  the spine (x 150 to 300 um, means 590 to 608 ps at SS) come out earliest and those at its west end latest
-  (mean 630 ps, up to 644.5 ps): as on release 1.2, its long trunks, routed on M6 and M7, come out faster
-  after extraction than it estimates. Three trials on release
-  1.2 did not meet the aim: no non-default rule on the tree (68.5 and 37.7 ps), 60 um between tree buffers
-  (52.6 and 42.5 ps, with 120 ps more insertion delay and setup down to +28.8 ps in the flow) and the clock
-  wire layer of the estimate (the tree builder ignores it). On the 1.2.1 top two trials of a balance step
-  at global route, which puts delay cells in front of the tree nodes whose registers arrive early on the
-  routes, reached 53.3 / 30.5 and 55.5 / 33.9 ps: the routes' estimate does not follow extraction closely
-  enough. The router's own repair of the routed tree, on extracted wires, reached 39.2 / 39.0 ps in a
-  third trial, with flow setup slack down to +37.9 ps, so it meets the SS aim only
-  ([runs/top-clock-skew.rst](runs/top-clock-skew.rst)). Both steps are in the flow, off; no trial went
-  through sign-off's timing.
+  every register group between 637 and 646 ps, but on sign-off's parasitics the registers in the middle of the
+  spine (x 150 to 300 um, means 590 to 608 ps at SS) come out earliest and those at its west end latest (mean
+  630 ps, up to 644.5 ps): as on release 1.2, its long trunks, routed on M6 and M7, come out faster after
+  extraction than it estimates. Three trials on release 1.2 did not meet the aim: no non-default rule on the
+  tree (68.5 and 37.7 ps), 60 um between tree buffers (52.6 and 42.5 ps, with 120 ps more insertion delay and
+  setup down to +28.8 ps in the flow) and the clock wire layer of the estimate (the tree builder ignores it).
+  On the 1.2.1 top two trials of a balance step at global route, which puts delay cells in front of the tree
+  nodes whose registers arrive early on the routes, reached 53.3 / 30.5 and 55.5 / 33.9 ps: the routes'
+  estimate does not follow extraction closely enough. Two trials of the router's own repair of the routed
+  tree, on extracted wires, reached 39.2 / 38.9 ps (with 27 ps of hold left missed) and 39.2 / 39.0 ps (with
+  the stage's repair after it, flow setup slack +37.9 ps): the SS aim is met there, the FF aim is not, and the
+  flow's setup slack lies under the top's +40 ps aim ([runs/top-clock-skew.rst](runs/top-clock-skew.rst)). Both steps are in the flow,
+  off; no trial went through sign-off's timing.
 - `make hold-margin` asks 12 ps for the lane and 14 ps for the top against the 10 ps set: near-critical
   endpoints' flow hold slack exceeds sign-off's by up to 8.8 and 11 ps. Sign-off's hold slack is still
   +9.3 and +7.4 ps; raising the margin needs another layout of both levels.
