@@ -176,5 +176,25 @@ What moved, and why
   groups within 637 to 646 ps, and the registers at depth 11 in the middle of the spine (x 150 to 300 um)
   come out earliest after extraction.
 
-Not run here: the lane's ``drc-probe`` and the method's ``drc-reuse-probe-top`` on the 1.2.1 layouts (both
-passed on earlier layouts, and the tiling and method are unchanged); the TT views against flat timing.
+After the top's run, ``make -f flow/common/stages.mk LEVEL=top drc-reuse-probe`` ran the method's probe on
+the 1.2.1 GDS in the same clone (3 minutes)::
+
+  drc reuse probe: a lane with one shape more: exit 1, log .../tampered.log
+  drc reuse probe: a report other than the sealed one: exit 1, log .../unsealed.log
+  drc reuse probe: M5 sliver 98.6220,99.3400,98.6340,105.6400 in the lane: 1 joined M5.W.1 marker(s) over it, 1 long-marker parts from the lane's run
+  drc reuse probe: square at 97.17,105.34 in the lane's band (inside the lane box: True, inside its interior: False): 1 M2.A.1 marker(s) in the method's report
+  drc reuse probe: square at 97.17,112.84 in the rest of the cut (inside the lane box: False, inside its interior: False): 1 M2.A.1 marker(s) in the method's report
+  drc: markers of 2 rules that stock blocks do not break: M2.A.1 M5.W.1
+  drc reuse probe: 9326 markers and long markers of 2 rules in the method, 9326 and 2 in the full run; 946 from the lane's run
+  drc reuse probe: PASS
+
+The method refuses a changed lane and an unsealed report, catches each planted error once, fails the
+summary on them, and gives the same markers as the full tiled run of the cut.
+
+``make -f flow/common/stages.mk LEVEL=lane drc-probe`` then checked the tiling itself on a cut of the 1.2.1
+lane with added errors (2 minutes)::
+
+  drc probe: 3987 markers tiled, 3987 whole
+  drc probe: PASS
+
+Not run here: the TT views against flat timing.
