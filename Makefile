@@ -14,6 +14,7 @@ include tools/equivalence.mk
 -include scripts/analysis.mk
 -include scripts/pipes.mk
 -include scripts/handoff.mk
+include eco/eco.mk
 
 # cases and model
 cases:
