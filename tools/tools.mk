@@ -20,3 +20,6 @@ export CTS_TOOL_ARGS = $(CTS_TOOL_ARGS_$(LEVEL))
 
 # the detailed-route stage's repair on extracted wires is laypnr's own command, kept in this hook
 export ROUTE_REPAIR_TCL = tools/route_repair.tcl
+
+# the ECO's hold repair on the routed lane, laypnr's own option in this hook
+export ECO_HOLD_REPAIR_TCL = tools/eco_hold_repair.tcl
