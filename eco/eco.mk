@@ -21,3 +21,56 @@ $(ECO_SOURCE)/manifest.txt: $(ECO_SOURCE).sum
 	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; done
 	cd $(ECO_SOURCE) && python3 model/gen_eco_cases.py
 	cd $(ECO_SOURCE) && find . -type f ! -name manifest.txt | LC_ALL=C sort | xargs sha256sum > manifest.txt
+
+# the ECO's builds: the lane from the released lane's final database, the top from the released top's
+ECO_MAKE = $(MAKE) --no-print-directory -f eco/stages.mk
+.PHONY: eco-lane eco-abstract-lane eco-top eco-signoff eco-own-checks eco-check-final eco-vt-mix eco-boundary-timing \
+	eco-drc-lane eco-drc-reuse-top
+
+eco-lane: kit eco-source finish-lane
+	$(ECO_MAKE) LEVEL=lane synth finish
+
+eco-abstract-lane: eco-lane
+	$(ECO_MAKE) LEVEL=lane abstract
+
+eco-top: eco-abstract-lane
+	$(MAKE) finish-top
+	$(ECO_MAKE) LEVEL=top finish
+
+eco-drc-lane: eco-lane
+	$(ECO_MAKE) LEVEL=lane drc
+
+eco-drc-reuse-top: eco-top eco-drc-lane
+	$(ECO_MAKE) LEVEL=top drc-reuse
+
+# the ECO's sign-off at both levels: the lane's views for the top come from its own sign-off parasitics
+eco-signoff: eco-lane
+	signoff run signoff/txd_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-top
+	signoff run signoff/txd_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-own-checks
+
+# the own checks on the ECO's layouts and sign-off runs, in a checks folder of their own
+ECO_CHECKS_DIR = build/checks-eco
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	FOUR_STATE_RTL="$(sort $(wildcard $(ECO_SOURCE)/rtl/lib/*.v $(ECO_SOURCE)/rtl/lane/*.v $(ECO_SOURCE)/rtl/top/*.v)) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.v" \
+	FOUR_STATE_LANE_NETLIST=build/txd_lane_eco/synth/txd_lane.v \
+	SCAN_LANE_NETLIST=build/txd_lane_eco/6_final.v SCAN_TOP_NETLIST=build/txd_top_eco/6_final.v \
+	FLAT_TOP_NETLIST=build/signoff/txd_top_eco/layout/final.v FLAT_LANE_NETLIST=build/signoff/txd_lane_eco/layout/final.v \
+	FLAT_TOP_PARASITICS=build/signoff/txd_top_eco/parasitics FLAT_LANE_PARASITICS=build/signoff/txd_lane_eco/parasitics \
+	BOUNDARY_LANE_VIEWS=build/txd_lane_eco BOUNDARY_DIR=$(ECO_CHECKS_DIR)/boundary
+
+eco-own-checks:
+	$(MAKE) eco-check-final eco-vt-mix
+	$(MAKE) $(ECO_CHECK_SETTINGS) four-state scan-shift-lane scan-shift-top flat-timing
+
+eco-check-final:
+	$(ECO_MAKE) LEVEL=lane check-final
+	$(ECO_MAKE) LEVEL=top check-final
+
+eco-vt-mix:
+	python3 scripts/vt_mix.py build/txd_lane_eco/6_final.def build/txd_lane_eco/reports/vt_mix.txt
+	python3 scripts/vt_mix.py build/txd_top_eco/6_final.def build/txd_top_eco/reports/vt_mix.txt
+
+eco-boundary-timing:
+	$(MAKE) $(ECO_CHECK_SETTINGS) boundary-timing

@@ -8,9 +8,9 @@ def = "build/txd_lane_eco/6_final.def"
 gds = "build/txd_lane_eco/6_final.gds"
 
 [frozen]
-start = "build/txd_lane/6_final.odb"
+start = "build/txd_lane/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
+except = ["FILLER_*"]
 reason = "filler cells are removed only in the sites that the new cells and their repair buffers take, and every other row is filled again"
 
 [[fault]]
