@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_JOBS ?= 12
 
-.PHONY: all ci test cases model-check signoff-function early signoff own-checks handoff clean
+.PHONY: all ci test cases model-check signoff-function eco-function early signoff own-checks handoff clean
 
 all: place-lane
 
@@ -28,19 +28,25 @@ signoff-function:
 	signoff run signoff/txd_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 	signoff run signoff/txd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 
+# the ECO's patched copy: lock, design and bench of both ECO configurations
+eco-function: eco-source
+	signoff run signoff/txd_lane_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/txd_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+
 # constraints and taps before routing
 early: place-lane synth-top
 	signoff run signoff/txd_lane.toml --early build/txd_lane/3_place.def
 	signoff run signoff/txd_top.toml --early build/txd_top/synth/txd_top.v
 
 # what CI runs on every landing
-ci: model-check four-state-rtl pipes-check signoff-function place-lane check-lane equivalence-lane early
+ci: model-check four-state-rtl pipes-check signoff-function eco-function place-lane check-lane equivalence-lane early
 
 # the project's own checks on the final layouts
 own-checks: finish-top
 	$(MAKE) check-final-lane check-final-top vt-mix-lane vt-mix-top four-state scan-shift-lane scan-shift-top flat-timing
 
-# both levels from a clean checkout to GDS, the whole sign-off of each, then the own checks
+# both levels from a clean checkout to GDS, the whole sign-off of each, then the own checks, and the same for
+# the release 1.3 ECO built on them
 # the lane's views for the top are written from its sign-off run's parasitics, so that run comes first
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -49,6 +55,7 @@ signoff: finish-lane
 	$(MAKE) finish-top
 	signoff run signoff/txd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 test: ci
 

@@ -509,6 +509,117 @@ requirements and the new Floorplan section only, on the outline as built.
        checks at placement, tree and finish, seen to fail on the 1.2 lane
        (``scan_in[0]`` 30.2 um).
 
+Review of the release 1.3 ECO
+-----------------------------
+
+Release 1.3 adds the null descriptor as an ECO on the release 1.2.1 databases.
+The ECO's plan was reviewed twice in the same way as the design's plan, by
+working cases through the requirements, the plan and the released project,
+once across operation, mode changes and budgets and once across budgets,
+sign-off and mode changes. Both reviews found the new rule right in every path
+worked. Descriptors with one or two dimensions 0 stay magenta, and
+void-extent, error, out-of-footprint and sRGB texels under a null descriptor
+give zero. Neither found a setup risk on the changed paths in the risk
+analyses of release 1.1 (run record "Risk analyses on the signed-off
+layouts"). There the paths into the stage-5 tag keep over a quarter of the
+period, and no stage-10 endpoint is among the interpolation's worst 20 paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-36
+     - The bench opens ``tests/cases/NAME`` from the project's root, which
+       holds the released cases. None of them has a null descriptor, so an ECO
+       lane that still gives magenta passes, and a case that exists only in
+       the patched copy stops the bench as missing.
+     - serious
+     - The test patch makes the bench take its case folder from its
+       ``+cases`` argument, which the ECO's design descriptions set to the
+       patched copy. The ECO's cases hold null descriptors in each pipe, with
+       both sRGB values, resident and missing blocks, void-extent and error
+       blocks, and descriptors with one and with two dimensions 0.
+     - The ``[[fault]]`` of ``signoff/txd_lane_eco.toml``, which puts release
+       1.2.1's stage-10 select back into the patched RTL and must fail
+       ``bench``. The null-texel counts that the bench prints, at least one
+       in each pipe.
+   * - DR-37
+     - A patch taken from a new synthesis swaps whole register cones, since
+       only register names survive. The 24 R, B and A bits of stage 10 bring
+       each pipe's rounding adders over, some hundreds of cells a lane
+       against the 150 aimed at, placed in leftover sites. With that netlist
+       as ``files.synth``, ``equiv`` must also prove every unchanged
+       multiply-add cone against a new mapping, and an undecided point fails
+       there.
+     - serious
+     - The edit is written by hand at the changed registers, 30 cells a pipe
+       with none removed, by one script (``eco/null_descriptor.tcl``) applied
+       to the released synthesized netlist, which becomes the ECO's
+       ``files.synth``, and to the routed database. ``rtl`` proves the result
+       against the patched RTL, with every changed point proved.
+     - The frozen figures ``cells_added``, ``cells_removed`` and
+       ``cells_resized``, under 150 in all. ``equiv`` and ``rtl`` on the ECO
+       lane, with ``points.txt`` naming none of the changed registers.
+   * - DR-38
+     - The top's stage stamps, its sign-off macro entry, the lane view step
+       and the whole-die DRC all read ``build/txd_lane``. An ECO written there
+       makes the next ``make`` rebuild the whole top, breaks the view step
+       (release 1.2.1's parasitics lack the new nets), unseals the lane's DRC
+       report and leaves the frozen start equal to the final layout, which the
+       sign-off command refuses. The own checks would time the release 1.2.1
+       lane and pass.
+     - serious
+     - The ECO builds in ``build/txd_lane_eco`` and ``build/txd_top_eco``. The
+       lane starts from a copy of release 1.2.1's final database, and the top
+       copies release 1.2.1's final database and streams its GDS again with
+       the ECO lane, running no stage rule. The views come from the ECO
+       lane's sign-off parasitics. The boundary check, the own checks and the
+       reuse DRC run with their folders set to the ECO's. The unedited top
+       freezes its netlist, and its DEF is shown equal by checksum.
+     - ``make signoff`` from a new clone in the release 1.3 run: the release
+       1.2.1 and ECO runs all SIGNOFF PASS, the release 1.2.1 stamps and final
+       files unchanged by the ECO steps, the ECO's boundary log naming the ECO
+       lane's netlist, and ``drc-reuse-top`` accepting the ECO lane's seal.
+   * - DR-39
+     - The flow's hold repair pads to 10 ps, but the hold-margin analysis of
+       the release 1.2.1 lane asked for 12 ps, since the router's FF hold
+       slack reads up to 8.8 ps above sign-off's (run record "Release 1.2.1
+       run"). An endpoint left at +10 ps can then read +1.2 ps at sign-off,
+       under the +3 ps aimed at. The new paths (the zero test into the
+       stage-5 tag under another clock gate, ``srgb_9`` into 24 stage-10
+       pins) and the neighbours that the incremental route moves are the
+       candidates.
+     - serious
+     - After the incremental route the ECO script always repairs hold at both
+       corners in both modes with a margin of 12 ps. The margin is measured
+       again on the ECO lane, and hold is judged by sign-off.
+     - ``make hold-margin`` on the ECO lane asks for no more than 12 ps. The
+       ECO lane's sign-off hold slack is at least +3 ps at FF in both modes.
+   * - DR-40
+     - The final lane is filled in every row, so no site is free for a new
+       cell, and a fill cell taken out could count against the frozen
+       placement item as a start cell removed.
+     - minor
+     - The fill is removed before the new cells are placed. The start's fill
+       is put back wherever no new cell stands, and new fill goes into the
+       gaps left. The frozen check counts no fill cell as a start cell, so
+       the removed fill needs no ``except`` entry, and the 150-cell target
+       leaves fill out.
+     - The frozen check of the lane's ECO configuration.
+
+Two points were also noted and are not counted as faults. A null group still
+fetches its blocks and can evict other textures' blocks, and the DESC reset
+value (4x4x4 linear) makes a null slot read as such after an APB reset until
+it is written again. The specification and the integration notes state both.
+Rerouted nets whose fanout grows, such as the stage-10 NAND that reaches 24
+gates, can break the antenna rule again, so antennas are checked and repaired
+ahead of the fill.
+
 Mutation check
 --------------
 

@@ -253,6 +253,15 @@ Software rules
   in flight at the write may see either.
 * A descriptor write takes effect for every group accepted after the access
   completes. Groups in flight keep the descriptor they were accepted with.
+* An unbound texture is marked by writing its descriptor with BX, BY and BZ
+  all 0, a null descriptor. Every texel of a group that names it returns
+  ``32'h00000000``. The group's blocks are still looked up and fetched, so
+  its misses go to the L1 and must be filled like any other, and its blocks
+  can evict other textures' blocks from the cache. A descriptor with only one
+  or two dimensions 0 gives the error color.
+* An APB reset returns every descriptor to 4x4x4 linear. A slot that held a
+  null descriptor then decodes its groups' blocks as 4x4x4 linear texels, so
+  the driver must write its null descriptors again after an APB reset.
 * A counter read captures all four counters at once. During a core reset it
   completes with ``apb_pslverr`` and reads 0. STATUS bit 0 shows the core
   reset as the APB side sees it.
@@ -511,6 +520,41 @@ The kit has one set of RC extraction rules, so the sign-off run extracts
 each level once. The slow, typical and fast corners all read the same SPEF
 file with their own Liberty, and ``make handoff`` stops if the sign-off run
 wrote different parasitics for two corners.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the null descriptor and changes nothing else that the chip
+sees. The change is an ECO of the lane, made in its texel pipes on the
+released 1.2.1 layout. The ports, pins, protocols, port budgets, floorplan,
+power grid, clock trees and scan chains are those of release 1.2.1.
+
+The lane's ECO adds a few gates and hold buffers between its released cells,
+none of which moved. Its hold repair used a margin of 12 ps above the hold
+uncertainty, where the released flow uses 10 ps. The timing, hold-buffer and
+power figures given above are release 1.2.1's. The ECO's are in the README,
+from the release run, and its targets in the specification's section Release
+1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.3
+   * - Lane LEF
+     - Written again from the ECO lane (``build/txd_lane_eco``), with the
+       outline, pins and obstructions of release 1.2.1
+   * - Lane Liberty
+     - Written from the ECO lane on its own sign-off parasitics, at the slow,
+       typical and fast corners
+   * - Lane GDS, netlist and DEF
+     - The ECO lane's
+   * - Top GDS
+     - Release 1.2.1's top streamed again with the ECO lane's GDS in each of
+       the four lane places (``build/txd_top_eco``)
+   * - Top netlist, DEF and pins
+     - Release 1.2.1's, unchanged
 
 Known limitations
 -----------------

@@ -222,39 +222,63 @@ expand as ``(C << 8) | 0x80`` and alpha as ``(C << 8) | C``. With it clear all
 four channels expand as ``(C << 8) | C``. A void-extent block returns the top
 eight bits of its constant color, whatever the sRGB flag.
 
-The error color is magenta, ``32'hFFFF00FF`` (R 255, G 0, B 255, A 255). The
-texel checks are made in the order of the table. The block checks make the
-whole block an error block.
+A descriptor whose BX, BY and BZ are all 0 is a null descriptor. The driver
+writes one for an unbound texture, whose reads a graphics API defines as zero.
+Every texel of a group that names a null descriptor is ``32'h00000000``
+(transparent black), whatever its block holds and regardless of its offset and
+the sRGB flag. Nothing else about the group changes. Its blocks are looked up,
+fetched on a miss and decoded, and its order, latency and throughput are those
+of any other group. Release 1.2.1 gave such a group the error color.
+
+A texel that fails one of the checks below returns a fixed value in place of
+its decode. The checks are made in the order of the table, and the first that
+applies gives the value, so the null check comes ahead of every error check.
+The block checks make the whole block an error block. The error color is
+magenta, ``32'hFFFF00FF`` (R 255, G 0, B 255, A 255).
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 12 68 20
 
    * - Kind
-     - Condition giving the error color
+     - Condition
+     - Texel value
+   * - group
+     - The group's descriptor is null.
+     - ``32'h00000000``
    * - texel
-     - A descriptor dimension outside 3 to 6.
+     - A descriptor dimension outside 3 to 6, including a descriptor with one
+       or two of its dimensions 0.
+     - error color
    * - texel
      - An offset outside the footprint (x not below BX, y not below BY or z
        not below BZ).
+     - error color
    * - block
      - A reserved block mode in the 3D table, including bits 3:0 = 0000 and
        the bits 8:5 = 1111 encodings that are not the void-extent pattern.
+     - error color
    * - block
      - More than 64 weights, or weight bits outside 24 to 96.
+     - error color
    * - block
      - Dual plane with four partitions.
+     - error color
    * - block
      - More than 18 color values, or too few color bits for a color range of
        at least 0 to 5.
+     - error color
    * - block
      - Any HDR color endpoint mode (2, 3, 7, 11, 14 or 15) in any partition.
+     - error color
    * - block
      - An HDR void extent, or a void extent whose coordinates are not all ones
        and have a low value not below the high value on some axis.
+     - error color
    * - texel
      - A weight grid larger than the footprint in any dimension (not checked
        for a void extent).
+     - error color
 
 Latency and throughput
 ----------------------
@@ -299,7 +323,8 @@ APB registers
      - RW
      - 0x0000_0124
      - [2:0] BX, [5:3] BY, [8:6] BZ (dimension values), [9] SRGB. Other bits
-       read 0.
+       read 0. BX, BY and BZ all 0 make a null descriptor. The reset value
+       is a 4x4x4 linear texture.
    * - 0x040
      - CTRL
      - W
@@ -445,6 +470,8 @@ reset and is then taken.
    * - ``presetn`` alone
      - The descriptor registers return to 0x124 and ``apb_pready``,
        ``apb_pslverr`` and ``apb_prdata`` to 0 at the second ``pclk`` edge.
+       A slot that held a null descriptor then reads 4x4x4 linear, and its
+       groups decode their blocks, until it is written null again.
        Waiting accesses are dropped. The core starts no new crossing transfer
        and finishes one in progress, including an invalidation sweep, while
        traffic continues under the old table. After ``presetn`` rises,

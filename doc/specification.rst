@@ -107,7 +107,7 @@ Lane units:
    * - Texel pipe (two)
      - Tetrahedron selection, simplex weight infill, dual-plane second weight,
        3D partition hash, endpoint selection, interpolation to RGBA8, sRGB
-       expansion and error color
+       expansion, and the error and null colors
 
 Data flow
 ---------
@@ -130,6 +130,12 @@ a credit and sends it to the lane's feed buffer. The decoder writes the row
 into the store in a cycle in which the bank is not read, and the lane reports
 the row written. The report frees the miss-table entry, and the next lookup
 pass finds the block resident.
+
+A group that names a null descriptor takes the same path. Its blocks are
+looked up, allocated and fetched on a miss, decoded and read from the store,
+and only its texels' values differ. Its blocks can therefore evict other
+textures' blocks from their cache entries, which then miss again at their next
+use. The blocks are fetched at whatever block addresses the group carries.
 
 The decoded row is packed as follows, in the concatenation of the bank's three
 macros with macro k holding bits 256k+255:256k.
@@ -338,8 +344,8 @@ finds the intake idle.
      - Interpolation products
      - lane
    * - 10
-     - Interpolation sum, expansion, rounding, error color, lane output
-       register
+     - Interpolation sum, expansion, rounding, error or null color, lane
+       output register
      - lane
    * - 11
      - Collect register at the spine
@@ -356,6 +362,30 @@ group of three or more waves takes longer than the 14 edges of the
 requirements. No pipeline depth that keeps the throughput brings four waves to
 14, so this is a stated limitation. A group that waits in the intake behind a
 multi-wave or missing group, and any group that misses, has no fixed latency.
+
+Each texel carries a tag through its pipe, {void, dual, channel, error, srgb,
+slot, position}. The error bit is set at stage 5 when the weight grid finds a
+dimension outside 3 to 6, an offset outside the footprint or a grid larger
+than the footprint, or when the row is an error row. The sRGB bit is read only
+by the expansion and rounding into the stage-10 register, where an error
+texel's color is replaced, so the sRGB bit of an error texel is free.
+Release 1.3 uses it for the null descriptor and adds no register. A null
+footprint is always an error, since 0 lies outside 3 to 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Stage
+     - Release 1.2.1
+     - Release 1.3
+   * - 4 to 5, tag sRGB bit
+     - The sRGB flag
+     - Null when the texel is an error, else the sRGB flag. Null is the weight
+       grid's registered footprint (``footprint_4``) all zero.
+   * - 9 to 10, error texel
+     - ``32'hFFFF00FF``
+     - ``32'h00000000`` with the sRGB bit set, ``32'hFFFF00FF`` with it clear
 
 The wave-1 address path starts from the 470 ps input delay, adds a lane-bank
 match and a flat priority select, and ends at the tag macro's setup of 55 ps
@@ -461,8 +491,10 @@ counters, writes all tags invalid in a 64-cycle sweep and then waits for the
 descriptor reload from the pclk domain. The reload arrives about 50 ns after
 ``rst_n`` rises, within the 75 ns of the sweep. An APB reset alone restores
 the descriptors to their reset values, and the core takes the reloaded table
-while traffic goes on. The Interface document gives each reset's effect at the
-ports.
+while traffic goes on. The reset value is 4x4x4 linear, so a slot that held a
+null descriptor decodes its groups' blocks as 4x4x4 linear texels after an
+APB reset until the driver writes it again. The Interface document gives each
+reset's effect at the ports.
 
 Test
 ----
@@ -747,6 +779,12 @@ grids through every lane and texel pipe. The counterexamples of the protocol
 models, a same-entry pair and a same-entry pair with a third missing block in
 one group, are among the bench's cases.
 
+Release 1.3 keeps the released testbench, cases and model, and checks the
+null descriptor on a patched copy of them (section Release 1.3). The patched
+bench takes its case folder from its ``+cases`` argument, so that it reads the
+patched copy's cases, and prints the number of null texels that it checked in
+each texel pipe.
+
 Sign-off
 --------
 
@@ -760,6 +798,196 @@ flow's design-rule deck on the whole die of both levels (``make drc-lane``,
 and ``make drc-top`` or ``make drc-reuse-top``, which takes the lanes'
 interiors from the lane's own run and is shown exact in the run record
 "Whole-die DRC of the top from the lane's own run"), which no marker outside
-the stock classes may fail. Until then every miss stands in ``signoff/pending`` with its
+the stock classes may fail. Since release 1.3 the same run also builds the
+ECO on the release 1.2.1 layouts and signs it off (section Release 1.3), and
+the design is signed off only when the ECO's two levels pass as well and meet
+the ECO targets. Until then every miss stands in ``signoff/pending`` with its
 figure, and the design is not signed off, even where each level alone gives
 SIGNOFF PASS.
+
+Release 1.3
+-----------
+
+Release 1.2.1 is signed off and frozen. Release 1.3 adds the null descriptor
+of the Interface document and changes nothing else about the function. The
+change is made as an ECO on the release 1.2.1 databases, in each texel pipe of
+the lane (section Pipeline and latency). The top's RTL and netlist do not
+change. No register is added, so the scan chains, clock gates and clock tree
+sinks stay as released.
+
+Sources
+~~~~~~~
+
+The RTL, scripts, tests and limits of release 1.2.1 stay as released, and
+``make`` rebuilds release 1.2.1. ``eco/`` holds the ECO's RTL patch
+(``eco/rtl.patch``), its test patch (``eco/tests.patch``, for the testbench,
+the cases and the model) and its scripts. ``make eco-source`` copies the RTL,
+testbench, model and cases to ``build/eco``, applies both patches there and
+generates the cases that only the patched model knows. The ECO's design
+descriptions, simulations and equivalence proofs read that copy.
+
+Netlist edit
+~~~~~~~~~~~~
+
+The netlist change is written by hand at the changed registers, by one script
+(``eco/null_descriptor.tcl``) that makes the same edit on the released
+synthesized netlist and on the routed lane database. The edited synthesized
+netlist is the ECO's reference netlist. A new synthesis was not used because it
+renames every gate, and a patch that swapped whole register cones would bring
+each pipe's rounding adders over. Register names survive the flow, so the
+script finds the registers by name and puts new gates in front of their D
+pins. Every flop of the lane has only an inverted output, so the gates take
+the registers' inverted outputs. Each pipe gains the following cells, and no
+cell is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cells
+     - Count
+     - Function
+   * - ``AND5x1``, ``AND4x1``, ``AND2x2``
+     - 3
+     - Zero test of the nine ``footprint_4`` bits, from the registers'
+       inverted outputs
+   * - ``INVx1``, ``AO22x1``
+     - 2
+     - Select in front of the D pin of the stage-5 tag's sRGB bit, taking the
+       zero test when the existing error net is high and the old D net
+       otherwise
+   * - ``OR2x2``
+     - 1
+     - NAND of ``error_9`` and ``srgb_9``, as the OR of their inverted outputs
+   * - ``AND2x2``
+     - 24
+     - The old D net of each R, B and A bit of stage 10 with the NAND
+
+That is 30 cells a pipe and 60 a lane. The old D net of a stage-10 bit is
+already the error color or the interpolated color, so the AND clears R, B and
+A for an error texel with the sRGB bit set and passes every other texel. The
+G bits need no gate, since G is 0 in both colors.
+
+Lane layout
+~~~~~~~~~~~
+
+The ECO builds in ``build/txd_lane_eco`` and ``build/txd_top_eco``, so that
+the release 1.2.1 builds, their sign-off parasitics, views, stamps and DRC
+seal stay untouched. The lane is built from a copy of release 1.2.1's final
+database in the following steps (``eco/lane_eco.tcl``).
+
+#. The fill is removed, and the start's fill cells are recorded.
+#. The edit is made. Each new cell is placed at the mean place of the cells
+   that it connects, and the new cells are legalized with every start cell
+   locked.
+#. The nets that gained or lost a pin are routed again incrementally.
+#. Antennas are checked. The kit has no diode, so violations are repaired by
+   layer jumpers.
+#. Hold is repaired on extracted wires at both corners in both modes with a
+   12 ps margin, the margin that the hold-margin analysis asked for on the
+   release 1.2.1 lane. Only endpoints under the margin are repaired. The
+   buffers are legalized and routed, and the antennas are checked again.
+#. The start's fill is put back wherever no new cell stands, and new fill
+   goes into the gaps left.
+
+The outline, pins, LEF, power grid and clock tree stay as released. The new
+cells and the removed start fill cells are listed in the ECO lane's reports.
+The ECO lane's timing views are written from its own sign-off parasitics, so
+its sign-off runs before the views are written and before the top.
+
+The top copies release 1.2.1's final database and netlist, streams its GDS
+again with the ECO lane's GDS, and runs none of the top's stage rules.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Each level has an ECO configuration, ``signoff/txd_lane_eco.toml`` and
+``signoff/txd_top_eco.toml``. Each includes the level's locked limits file
+unchanged, runs the patched bench on its own case folder and proves the ECO
+netlist against the patched RTL.
+
+The lane's ``[frozen]`` table starts at release 1.2.1's lane DEF and keeps
+ports, pins, pin order, outline, clock tree and placement. The check counts
+no fill cell as a start cell, so the fill taken out where new cells stand
+needs no ``except`` entry. The sign-off command
+refuses a start that is byte-equal to the final layout, so the unedited top
+freezes its netlist against release 1.2.1's top netlist (ports, netlist,
+clock tree and logic), and its DEF is shown equal to release 1.2.1's by
+checksum. A ``[[fault]]`` of the lane's ECO configuration puts release
+1.2.1's stage-10 select back into the patched RTL and must fail the bench.
+
+``make signoff`` signs off release 1.2.1 at both levels and runs the own
+checks on it, then builds the ECO, signs off both ECO levels and runs the own
+checks on the ECO's layouts and sign-off runs. The boundary check, the
+hold-margin analysis and the whole-die DRC of both levels are run on the ECO
+as on release 1.2.1, with their folders set to the ECO's. The top's DRC is
+made by ``drc-reuse-top`` with the ECO lane's sealed run.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Level
+     - Item
+     - Target
+   * - Lane
+     - Sign-off
+     - SIGNOFF PASS, ``frozen``, ``equiv`` and ``rtl`` included
+   * - Lane
+     - Cells added, removed or resized, fill not counted
+     - Fewer than 150 in all
+   * - Lane
+     - Start cells moved
+     - 0
+   * - Lane
+     - Changed compare points left to random cycles (``points.txt``)
+     - None
+   * - Lane
+     - Setup slack at sign-off
+     - At least +50 ps
+   * - Lane
+     - Hold slack at sign-off
+     - At least +3 ps
+   * - Lane
+     - Hold margin that ``make hold-margin`` asks on the ECO lane
+     - No more than the 12 ps used
+   * - Lane
+     - Every lane pin of the ECO lane's views against flat timing
+     - Within 5 ps
+   * - Lane
+     - Power at the workload
+     - Not above 37.65 mW
+   * - Lane
+     - Utilization
+     - Within 1 point of 52%
+   * - Lane
+     - IR drop, DRC (sampled and whole die) and LVS
+     - As locked, and no whole-die marker outside the stock rules
+   * - Lane
+     - Null texels checked by the bench
+     - At least one in each pipe of each lane, with each sRGB value
+   * - Top
+     - Sign-off
+     - SIGNOFF PASS with the ECO lane
+   * - Top
+     - Cells added, removed or resized
+     - 0
+   * - Top
+     - Start cells moved
+     - 0, and the DEF equal to release 1.2.1's
+   * - Top
+     - Changed compare points
+     - No new one
+   * - Top
+     - Setup and hold slack at sign-off
+     - At least +40 ps and +3 ps
+   * - Top
+     - Flat timing, FF hold
+     - At least +3 ps
+   * - Top
+     - Power at the workload
+     - Not above 199.51 mW
+   * - Top
+     - Whole-die DRC
+     - By ``drc-reuse-top`` with the ECO lane's sealed run, no marker outside
+       the stock rules

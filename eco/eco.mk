@@ -74,3 +74,19 @@ eco-vt-mix:
 
 eco-boundary-timing:
 	$(MAKE) $(ECO_CHECK_SETTINGS) boundary-timing
+
+# the analyses on the ECO's layouts and sign-off runs: sign-off's folders of the ECO under the names that the
+# analyses read
+ECO_SIGNOFF_DIR = build/signoff-eco
+ECO_ANALYSIS_SETTINGS = SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ANALYSIS_DIR=build/analysis-eco LANE_VIEW_DIR=build/txd_lane_eco \
+	LANE_DEF=build/txd_lane_eco/6_final.def TOP_DEF=build/txd_top_eco/6_final.def TOP_LAYOUT=build/txd_top_eco/6_final.odb \
+	HOLD_LAYOUT_lane=build/txd_lane_eco/6_final.odb HOLD_LAYOUT_top=build/txd_top_eco/6_final.odb \
+	SKEW_ESTIMATE_LAYOUT=build/txd_top/4_cts.odb
+.PHONY: eco-analyses eco-signoff-dir
+eco-signoff-dir:
+	@mkdir -p $(ECO_SIGNOFF_DIR)
+	ln -sfn ../signoff/txd_lane_eco $(ECO_SIGNOFF_DIR)/txd_lane
+	ln -sfn ../signoff/txd_top_eco $(ECO_SIGNOFF_DIR)/txd_top
+
+eco-analyses: eco-signoff-dir
+	$(MAKE) $(ECO_ANALYSIS_SETTINGS) analyses hold-margin inventory clock-skew

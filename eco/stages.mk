@@ -64,7 +64,7 @@ $(OUT)/synth/$(DESIGN_NAME).v: $(OUT)/stamps/synth.sum
 	@grep 'null descriptor edit:' $(OUT)/synth/edit.log
 
 # the routed lane: a copy of the released final database with the edit, placed, routed and filled again
-LAYOUT_INPUTS = $(RELEASED)/6_final.odb eco/lane_eco.tcl eco/null_descriptor.tcl $(ECO_HOLD_REPAIR_TCL) $(SDC_FILE) $(HOLD_SDC_FILES) \
+LAYOUT_INPUTS = $(RELEASED)/6_final.odb eco/lane_eco.tcl eco/null_descriptor.tcl eco/eco_picture.py $(ECO_HOLD_REPAIR_TCL) $(SDC_FILE) $(HOLD_SDC_FILES) \
 	flow/common/corners.tcl flow/common/report_stage.tcl flow/common/flow_checks.tcl flow/$(LEVEL)/config.mk \
 	flow/$(LEVEL)/backend.mk
 $(OUT)/stamps/layout.sum: FORCE | $(RELEASED)/6_final.odb
@@ -78,6 +78,9 @@ $(OUT)/6_final.odb: $(OUT)/stamps/layout.sum
 	    || { tail -20 $(OUT)/6_final.log; exit 1; }
 	@grep -E '^eco: ' $(OUT)/6_final.log
 	@cat $(REPORTS_DIR)/6_final_timing_summary.txt
+	python3 eco/eco_picture.py --def $(OUT)/6_final.def --cells $(REPORTS_DIR)/eco_cells.txt \
+	    $(addprefix --lef $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(ADDITIONAL_LEFS))) --png $(REPORTS_DIR)/eco_cells.png \
+	    --title "txd_lane 1.3: cells added by the ECO"
 
 $(OUT)/6_final.gds: $(OUT)/6_final.odb
 	$(stream)

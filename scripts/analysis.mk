@@ -205,6 +205,8 @@ inventory:
 HOLD_DIR ?= $(ANALYSIS_DIR)/hold
 HOLD_LEVELS ?= lane top
 HOLD_THREADS ?= 4
+HOLD_LAYOUT_lane ?= build/txd_lane/6_final.odb
+HOLD_LAYOUT_top ?= build/txd_top/6_final.odb
 HOLD_STA = sta -threads $(HOLD_THREADS) -no_init -no_splash -exit
 hold_setting = $(shell sed -n 's/^export $(2) = //p' flow/$(1)/config.mk flow/$(1)/backend.mk)
 hold_sdcs = $(call hold_setting,$(1),SDC_FILE) $(call hold_setting,$(1),HOLD_SDC_FILES)
@@ -216,7 +218,7 @@ hold_signoff_tables = $(foreach mode,$(hold_modes),$(foreach corner,$(hold_corne
 hold_flow = PLATFORM_DIR=$(KIT_DIR)/asap7 KIT_DIR=$(KIT_DIR) FLOW_CORNERS="$(hold_corners)" \
   ADDITIONAL_LEFS="$(call hold_setting,$(1),ADDITIONAL_LEFS)" ADDITIONAL_LIBS="$(call hold_setting,$(1),ADDITIONAL_LIBS)" \
   SDC_FILE=$(call hold_setting,$(1),SDC_FILE) HOLD_SDC_FILES="$(call hold_setting,$(1),HOLD_SDC_FILES)" \
-  HOLD_LAYOUT=build/txd_$(1)/6_final.odb HOLD_OUT=$(HOLD_DIR)/txd_$(1)_flow.tsv \
+  HOLD_LAYOUT=$(HOLD_LAYOUT_$(1)) HOLD_OUT=$(HOLD_DIR)/txd_$(1)_flow.tsv \
   $(PNR) -threads $(HOLD_THREADS) -exit scripts/analysis/hold_margin_flow.tcl > $(HOLD_DIR)/txd_$(1)_flow.log 2>&1; \
   grep -q '^hold margin: flow tables .* done' $(HOLD_DIR)/txd_$(1)_flow.log || { tail -5 $(HOLD_DIR)/txd_$(1)_flow.log; exit 1; }; \
   grep '^hold margin: flow .*endpoints' $(HOLD_DIR)/txd_$(1)_flow.log;

@@ -10,12 +10,13 @@ gds = "build/txd_lane_eco/6_final.gds"
 [frozen]
 start = "build/txd_lane/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are removed only in the sites that the new cells and their repair buffers take, and every other row is filled again"
+# Filler is removed only in the sites that new cells take (230 of 128,512 on the 1.3 lane) and put back
+# everywhere else. The check counts no filler cell as a start cell and refuses an except entry for them.
 
 [[fault]]
 patch = "eco/faults/stage10_select.patch"
 fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txd_lane_func.sdc"]
