@@ -122,11 +122,18 @@ for {set round 1} {[check_antennas -report_file $reports/eco_antenna_$round.txt]
 
 # Hold at both corners in both modes, on extracted wires, with the margin that the hold-margin analysis asked
 # for on release 1.2.1; the buffers are routed and the antennas checked again.
+# Start cells keep their size, and paths from and to the lane's ports are left as released: they carry the
+# top's budgets, which the unchanged top was closed against through the lane's views. A first run resized
+# the scan_in[0] port buffer to a delay cell, which made the view's setup time at that pin 79 ps later
+# and failed the top's scan_in[4] budget by 10.8 ps. Hold on those paths is still judged by sign-off.
 extract_wires
 read_sdc $::env(SDC_FILE)
+set_dont_touch [get_cells *]
 global_route -start_incremental
 foreach sdc [list $::env(SDC_FILE) {*}$::env(HOLD_SDC_FILES)] {
     read_sdc $sdc
+    set_false_path -hold -from [all_inputs -no_clocks]
+    set_false_path -hold -to [all_outputs]
     if {[info exists ::env(ECO_HOLD_REPAIR_TCL)] && $::env(ECO_HOLD_REPAIR_TCL) ne ""} {
         source $::env(ECO_HOLD_REPAIR_TCL)
     } else {
@@ -134,6 +141,7 @@ foreach sdc [list $::env(SDC_FILE) {*}$::env(HOLD_SDC_FILES)] {
     }
 }
 read_sdc $::env(SDC_FILE)
+unset_dont_touch [get_cells *]
 legalize_new
 global_route -end_incremental -verbose
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1

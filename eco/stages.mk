@@ -126,6 +126,7 @@ endif
 
 # whole-die DRC of the ECO layouts; the top's reuses the ECO lane's sealed run
 DRC_LANE_OUT = build/txd_lane_eco
+drc: $(REPORTS_DIR)/6_drc_summary.txt
 include flow/common/drc.mk
 
 # floorplan and scan targets on the final layout, as the released check-final stage
