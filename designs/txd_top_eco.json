@@ -105,7 +105,9 @@
    "+test=reset_apb +seed=5 +cases=build/eco/tests/cases/",
    "+test=reset_min +seed=6 +cases=build/eco/tests/cases/",
    "+test=reset_sweep +seed=7 +cases=build/eco/tests/cases/",
-   "+test=lanes +cases=build/eco/tests/cases/"
+   "+test=lanes +cases=build/eco/tests/cases/",
+   "+test=null +seed=8 +cases=build/eco/tests/cases/",
+   "+test=null +seed=9 +cases=build/eco/tests/cases/"
   ],
   "timescale": "1ns/1ps"
  },

@@ -17,6 +17,42 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 patch = "eco/faults/stage10_select.patch"
 fails = "bench"
 
+[[fault]]
+patch = "eco/faults/null_zero_bit8.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/null_from_stage3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stage5_select_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stage5_null_everywhere.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/null_void_extent.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/null_error_block.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/stage10_srgb_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/null_alpha_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/null_red_kept.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txd_lane_func.sdc"]
