@@ -90,3 +90,24 @@ eco-signoff-dir:
 
 eco-analyses: eco-signoff-dir
 	$(MAKE) $(ECO_ANALYSIS_SETTINGS) analyses hold-margin inventory clock-skew
+
+# The patched testbench on the released lane's synthesized netlist under the top's RTL: the released runs
+# must pass and the null runs must fail on the null groups' texels alone.
+ECO_RELEASED_BENCH_DIR = build/checks-eco/bench_released_lane
+ECO_RELEASED_BENCH_RUNS = test=decode test=null+seed=8+error_limit=1000000
+ECO_BENCH_FILES = $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.v $(ECO_SOURCE)/rtl/lib/*.v)) $(MACRO_MODELS) \
+	$(filter $(ECO_SOURCE)/tb/%,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/txd_top_eco.json'))['bench']['files']))"))
+.PHONY: eco-bench-released-lane eco-bench-released-lane-run
+eco-bench-released-lane: eco-source
+	$(MAKE) CHECKS_DIR=$(ECO_CHECKS_DIR) eco-bench-released-lane-run
+
+eco-bench-released-lane-run: $(CHECKS_DIR)/cells/models.txt
+	@mkdir -p $(ECO_RELEASED_BENCH_DIR)
+	@for run in $(ECO_RELEASED_BENCH_RUNS); do \
+	  name=$$(echo $$run | tr '+=' '__'); \
+	  $(call sim_netlist,txd_top_tb,$(ECO_BENCH_FILES) build/txd_lane/synth/txd_lane.v $(CELL_MODELS) \
+	    $$(echo +$$run | sed 's/+/ +/g') +cases=$(ECO_SOURCE)/tests/cases/,$(ECO_RELEASED_BENCH_DIR)/$$name.log); \
+	  echo "$$run: exit $$?, $$(grep -E '^BENCH (PASS|FAIL)' $(ECO_RELEASED_BENCH_DIR)/$$name.log | tail -1)"; \
+	  grep -E '^bench: (test .* errors|wrong texels)' $(ECO_RELEASED_BENCH_DIR)/$$name.log; \
+	  grep -oE 'got [0-9a-f]+ expected [0-9a-f]+' $(ECO_RELEASED_BENCH_DIR)/$$name.log | sort | uniq -c; \
+	done
