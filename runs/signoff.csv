@@ -13,6 +13,20 @@ txd_lane,setup_slack_ns,0.061067
 txd_lane,synth_cells,28644
 txd_lane,timed_endpoints,30896
 txd_lane,wire_length_um,381108
+txd_lane_eco,bench_resident_latency_cycles,14
+txd_lane_eco,bench_texels_per_cycle,8
+txd_lane_eco,cell_area_um2,5252.82
+txd_lane_eco,core_area_um2,19491.1
+txd_lane_eco,die_area_um2,20127.7
+txd_lane_eco,excepted_endpoints,0
+txd_lane_eco,exceptions,4
+txd_lane_eco,hold_slack_ns,0.009802
+txd_lane_eco,period_ns,1.176
+txd_lane_eco,power_mw,37.5713
+txd_lane_eco,setup_slack_ns,0.060216
+txd_lane_eco,synth_cells,28704
+txd_lane_eco,timed_endpoints,30896
+txd_lane_eco,wire_length_um,381598
 txd_top,bench_resident_latency_cycles,14
 txd_top,bench_texels_per_cycle,8
 txd_top,cell_area_um2,5970.85
