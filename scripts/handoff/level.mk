@@ -13,8 +13,29 @@ export PLATFORM_DIR = $(KIT_DIR)/asap7
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 2
+# Release 1.3 takes the ECO's folders: the ECO lane, and the unedited top with the ECO lane's views and GDS.
+# The top's database and netlist are release 1.2.1's, copied.
+HANDOFF_RELEASE ?= 1.3
+ifeq ($(HANDOFF_RELEASE),1.3)
+FINAL = build/$(DESIGN_NAME)_eco
+SIGNOFF_RUN = build/signoff/$(DESIGN_NAME)_eco
+ADDITIONAL_LEFS := $(subst build/txd_lane/,build/txd_lane_eco/,$(ADDITIONAL_LEFS))
+ADDITIONAL_LIBS := $(subst build/txd_lane/,build/txd_lane_eco/,$(ADDITIONAL_LIBS))
+ADDITIONAL_GDS := $(subst build/txd_lane/,build/txd_lane_eco/,$(ADDITIONAL_GDS))
+RUN_FINISH = $(if $(filter lane,$(LEVEL)),make eco-lane,make eco-top)
+RUN_ABSTRACT = make eco-abstract-lane
+RUN_SIGNOFF = signoff $(DESIGN_NAME)_eco
+RELEASE_DATABASE = $(if $(filter top,$(LEVEL)),1.2.1,1.3)
+else ifeq ($(HANDOFF_RELEASE),1.2.1)
 FINAL = build/$(DESIGN_NAME)
 SIGNOFF_RUN = build/signoff/$(DESIGN_NAME)
+RUN_FINISH = make finish-$(LEVEL)
+RUN_ABSTRACT = make abstract-$(LEVEL)
+RUN_SIGNOFF = signoff $(DESIGN_NAME)
+RELEASE_DATABASE = 1.2.1
+else
+$(error handoff: no release $(HANDOFF_RELEASE); 1.3 and 1.2.1 are known)
+endif
 VIEWS = $(HANDOFF_DIR)/$(DESIGN_NAME)
 WORK = $(HANDOFF_DIR)/work/$(DESIGN_NAME)
 STEM = $(VIEWS)/$(DESIGN_NAME)
@@ -38,8 +59,8 @@ INPUTS = $(FINAL)/6_final.odb $(FINAL)/6_final.gds $(FINAL)/6_final.def $(FINAL)
 	$(if $(ABSTRACT_FROM_FLOW),$(FINAL)/$(DESIGN_NAME).lef $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN_NAME)_$(corner).lib)) \
 	$(KIT_DIR)/manifest.txt $(BLOCK_VIEWS) $(BLOCK_CORNER_VIEWS) $(ADDITIONAL_GDS)
 
-# a view and the run that made it, for the manifest
-record = printf '%s\t%s\n' $(DESIGN_NAME)/$(notdir $(1)) '$(2)' >> $(WORK)/runs.tsv;
+# a view, the run that made it and the release it belongs to, for the manifest
+record = printf '%s\t%s\t%s\n' $(DESIGN_NAME)/$(notdir $(1)) '$(2)' '$(or $(3),$(HANDOFF_RELEASE))' >> $(WORK)/runs.tsv;
 
 .PHONY: views
 
@@ -61,19 +82,20 @@ views:
 	    || { echo "handoff: $(SIGNOFF_RUN)/parasitics/$$corner.spef differs from SS.spef, so each corner needs its own file"; exit 1; }; \
 	done
 	cp $(SIGNOFF_RUN)/parasitics/SS.spef $(STEM).spef
-	@$(call record,$(STEM).spef,signoff $(DESIGN_NAME))
+	@$(call record,$(STEM).spef,$(RUN_SIGNOFF))
 
 # final layout and netlist
 	cp $(FINAL)/6_final.odb $(STEM).odb
 	cp $(FINAL)/6_final.gds $(STEM).gds
 	cp $(FINAL)/6_final.v $(STEM).v
-	@$(foreach file,$(STEM).odb $(STEM).gds $(STEM).v,$(call record,$(file),make finish-$(LEVEL)))
+	@$(foreach file,$(STEM).odb $(STEM).v,$(call record,$(file),$(RUN_FINISH),$(RELEASE_DATABASE)))
+	@$(call record,$(STEM).gds,$(RUN_FINISH))
 
 # abstract and timing views
 ifdef ABSTRACT_FROM_FLOW
 	cp $(FINAL)/$(DESIGN_NAME).lef $(STEM).lef
 	for corner in $(CORNERS); do cp $(FINAL)/$(DESIGN_NAME)_$$corner.lib $(STEM)_$$corner.lib || exit 1; done
-	@$(foreach file,$(STEM).lef $(foreach corner,$(CORNERS),$(STEM)_$(corner).lib),$(call record,$(file),make abstract-$(LEVEL)))
+	@$(foreach file,$(STEM).lef $(foreach corner,$(CORNERS),$(STEM)_$(corner).lib),$(call record,$(file),$(RUN_ABSTRACT)))
 else
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(WORK)/views.sdc
 	for corner in $(CORNERS); do \
@@ -106,7 +128,7 @@ endif
 # supply currents from the sign-off power figure, and the feed points where the level has them
 	python3 scripts/handoff/tables.py power --report $(SIGNOFF_RUN)/report.json --rails $(STEM)_power.tsv \
 	    $(if $(filter top,$(LEVEL)),--config signoff/$(DESIGN_NAME).toml --feed $(STEM)_power_feed.tsv)
-	@$(foreach file,$(STEM)_power.tsv $(if $(filter top,$(LEVEL)),$(STEM)_power_feed.tsv),$(call record,$(file),signoff $(DESIGN_NAME)))
+	@$(foreach file,$(STEM)_power.tsv $(if $(filter top,$(LEVEL)),$(STEM)_power_feed.tsv),$(call record,$(file),$(RUN_SIGNOFF)))
 
 # signed-off limits and the Vt mix
 	cp signoff/$(DESIGN_NAME).limits.toml $(STEM).limits.toml

@@ -7,13 +7,14 @@ import re
 import subprocess
 import sys
 
-COLUMNS = ["level", "path", "size", "sha256", "compare", "compared_sha256", "run", "commit"]
+COLUMNS = ["level", "path", "size", "sha256", "compare", "compared_sha256", "run", "release", "commit"]
 HEADER = [
     "# hand-off views under build/handoff, written by make handoff HANDOFF_UPDATE=1 (scripts/handoff/manifest.py)",
     "# compare: sha256 is the whole file; sha256-unstamped leaves out the generator and date lines of a text",
     "# header; sha256-undated zeroes the library and structure dates of a GDS",
     "# parasitics: LEVEL.spef is sign-off's one extraction of the level; the kit has one set of RC rules, so",
     "# the slow, typical and fast corners all read this file, with their own Liberty",
+    "# release: the release that the view belongs to; release 1.3 leaves the top's database and netlist as 1.2.1",
 ]
 UNSTAMPED = {".v", ".lef", ".lib", ".sdc", ".spef"}
 STAMP = re.compile(rb"generated-by:|^\*DATE ")
@@ -144,9 +145,9 @@ def read_runs(root):
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
-                if len(fields) != 2:
+                if len(fields) != 3:
                     raise ManifestError(f"{path}:{number}: unparsed line")
-                runs[fields[0]] = fields[1]
+                runs[fields[0]] = fields[1:]
     return runs
 
 
@@ -158,7 +159,7 @@ def write(arguments):
         if relative not in runs:
             raise ManifestError(f"{relative} has no run recorded")
         row = measure(arguments.root, level, relative)
-        row.update(run=runs[relative], commit=commit)
+        row.update(run=runs[relative][0], release=runs[relative][1], commit=commit)
         rows.append(row)
     with open(arguments.manifest, "w") as handle:
         handle.write("\n".join(HEADER) + "\n")
