@@ -50,12 +50,18 @@ own-checks: finish-top
 # the lane's views for the top are written from its sign-off run's parasitics, so that run comes first
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# the released builds' final files and stamps, as shell patterns that the recipe expands when it runs
+RELEASED_FILES = $(foreach level,txd_lane txd_top,build/$(level)/6_final.* build/$(level)/synth/$(level).v \
+	build/$(level)/stamps/*.sum) build/txd_lane/txd_lane.lef build/txd_lane/txd_lane_*.lib
 signoff: finish-lane
 	signoff run signoff/txd_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) finish-top
 	signoff run signoff/txd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	sha256sum $(RELEASED_FILES) > build/released.sha256
 	$(MAKE) eco-signoff
+	sha256sum --quiet -c build/released.sha256
+	@echo "signoff: the ECO left the $$(wc -l < build/released.sha256) released final files and stamps unchanged"
 
 test: ci
 
