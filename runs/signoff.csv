@@ -42,3 +42,18 @@ txd_top,setup_slack_ns,0.043465
 txd_top,synth_cells,23968
 txd_top,timed_endpoints,35602
 txd_top,wire_length_um,479592
+txd_top_eco,bench_resident_latency_cycles,14
+txd_top_eco,bench_texels_per_cycle,8
+txd_top_eco,cell_area_um2,5970.85
+txd_top_eco,core_area_um2,119960
+txd_top_eco,die_area_um2,121474
+txd_top_eco,excepted_endpoints,860
+txd_top_eco,exceptions,48
+txd_top_eco,hold_slack_ns,0.007403
+txd_top_eco,max_delays_ns,1.176
+txd_top_eco,period_ns,1.176
+txd_top_eco,power_mw,198.925
+txd_top_eco,setup_slack_ns,0.043615
+txd_top_eco,synth_cells,23968
+txd_top_eco,timed_endpoints,35602
+txd_top_eco,wire_length_um,479592
