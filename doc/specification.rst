@@ -885,8 +885,10 @@ database in the following steps (``eco/lane_eco.tcl``).
    layer jumpers.
 #. Hold is repaired on extracted wires at both corners in both modes with a
    12 ps margin, the margin that the hold-margin analysis asked for on the
-   release 1.2.1 lane. Only endpoints under the margin are repaired. The
-   buffers are legalized and routed, and the antennas are checked again.
+   release 1.2.1 lane. Only endpoints under the margin are repaired, start
+   cells keep their size, and paths from and to the lane's ports are left
+   as released, since they carry the top's budgets through the lane's views.
+   The buffers are legalized and routed, and the antennas are checked again.
 #. The start's fill is put back wherever no new cell stands, and new fill
    goes into the gaps left.
 
