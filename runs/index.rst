@@ -280,11 +280,39 @@ Runs
      - 0
      - lane whole die: 0 outside the stock rules; top whole die: 0 outside the stock rules (1,183,602 stock markers, ``make drc-reuse-top``)
      - SIGNOFF PASS on both levels, figures the same as the recorded runs; boundary check passes (1.07 ps)
+   * - Release 1.3 ECO lane, first run: hold repair at 12 ps resizing start cells and padding port paths
+     - lane, top
+     - ECO route, sign-off timing
+     - +60.2 lane; top -10.8 (``scan_in[4]`` into ``u_lane1/scan_in[0]``)
+     - 
+     - +9.8 lane
+     - 
+     - 
+     - 74 cells added, 1 resized (the ``scan_in[0]`` port buffer to HB1xp67)
+   * - Release 1.3 ECO lane, hold repair without resizing and without port paths: recorded whole run
+     - lane
+     - sign-off
+     - +60.2 (sign-off)
+     - 0
+     - +12.1 (flow), +9.8 (sign-off)
+     - 
+     - sign-off's windows: 0 outside the stock rules; whole die 74,596, all stock
+     - SIGNOFF PASS, 73 cells added, 0 removed, resized or moved; 37.57 mW
+   * - Release 1.3 top with the ECO lane: recorded whole run (power again with the lane's run)
+     - top
+     - sign-off
+     - +43.6 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 
+     - sign-off's windows: 0 outside the stock rules
+     - frozen 0 changes; 198.93 mW; ``levels`` failed in the first run, the lane's folder having been emptied
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``. Run records of release 1.2: ``outline-1.2.rst``, ``drc-reuse.rst`` and
 ``release-1.2.rst``; of release 1.2.1: ``release-1.2.1.rst`` and the section "Release 1.2 layouts and the
-port buffers" of ``boundary-timing.rst``.
+port buffers" of ``boundary-timing.rst``; of release 1.3: ``eco-1.3.rst``.
 
 RTL freeze is declared at commit 3b1de3b, the last change to ``rtl/``, after both levels were routed and run
-through sign-off; later RTL changes need a reason from a report, a review or a failing test.
+through sign-off; later RTL changes need a reason from a report, a review or a failing test. Release 1.3 leaves
+``rtl/`` as it is and carries its change as ``eco/rtl.patch``.
