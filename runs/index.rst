@@ -307,6 +307,16 @@ Runs
      - 
      - sign-off's windows: 0 outside the stock rules
      - frozen 0 changes; 198.93 mW; ``levels`` failed in the first run, the lane's folder having been emptied
+   * - Release 1.3, new clone beside the locked limits, ``make signoff SIGNOFF_FLAGS=--release`` (1.2.1 and the
+       ECO), ECO lane whole-die DRC, boundary timing, analyses, hand-off
+     - both
+     - sign-off, DRC
+     - +61.1 / +43.5 (1.2.1), +60.2 / +43.6 (1.3)
+     - 0
+     - +9.3 / +7.4 (1.2.1), +9.8 / +7.4 (1.3)
+     - 0
+     - ECO lane whole die: 0 outside the stock rules (74,596); ECO top whole die: stopped at 111 of 242 tiles
+     - SIGNOFF PASS on all four configurations, figures the same as the records; boundary check 1.06 ps
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``. Run records of release 1.2: ``outline-1.2.rst``, ``drc-reuse.rst`` and
