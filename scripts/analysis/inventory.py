@@ -14,7 +14,7 @@ KIND_TITLES = {
 
 # names the layout steps give to the cells they insert, tried in this order on names without hierarchy
 NAME_RULES = (
-    ("fill", re.compile(r"(FILLER|DECAP)(_|\d)")),
+    ("fill", re.compile(r"(ECO_)?(FILLER|DECAP)(_|\d)")),
     ("tap", re.compile(r"(TAP|PHY_EDGE)_")),
     ("hold", re.compile(r"hold\d+$")),
     ("clock", re.compile(r"(clkbuf|clkload|clkinv|cts|delaybuf)(_|\d)")),
