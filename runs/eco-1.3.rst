@@ -123,7 +123,7 @@ edit, so none was made.
 Working runs
 ------------
 
-The lane's whole sign-off with ``--record`` (commit b6aeca2) gave SIGNOFF PASS: 30 checks, the ten faults of
+The lane's whole sign-off with ``--record`` (on commit b6aeca2, recorded in 2d9d164) gave SIGNOFF PASS: 30 checks, the ten faults of
 the changed logic caught (the released stage-10 select, the zero test without footprint bit 8, the null bit
 one stage early, the stage-5 select inverted or applied to every texel, the null bit dropped on void-extent
 and on error blocks, ``srgb_9`` ignored, alpha or red kept), and two drawn mutants in the changed lines
@@ -133,6 +133,103 @@ emptied ``build/signoff/txd_lane_eco`` in between. The lane's whole run was repe
 16 of 16 figures the same), and the top's ``levels``, ``power`` and ``ir`` with ``--record``: the lane's
 run found, each lane counted at its 37.57 mW, 198.925 mW in all (commit 6bfbdb3). The top's other figures
 are from its whole run.
+
+Before and after
+----------------
+
+Release 1.2.1 from its release run, release 1.3 from the release 1.3 run (sign-off figures, the own checks,
+``make inventory``, ``make hold-margin`` and ``make clock-skew`` with the ECO's folders).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - txd_lane 1.2.1
+     - txd_lane 1.3
+     - txd_top 1.2.1
+     - txd_top 1.3
+   * - Setup / hold slack at sign-off
+     - +61.1 / +9.3 ps
+     - +60.2 / +9.8 ps
+     - +43.5 / +7.4 ps
+     - +43.6 / +7.4 ps
+   * - Flat timing, func SS setup / FF hold
+     - 
+     - 
+     - +31.4 / +7.4 ps
+     - +30.7 / +7.4 ps
+   * - Cells added / removed / resized / moved
+     - 
+     - 73 / 0 / 0 / 0
+     - 
+     - 0 / 0 / 0 / 0
+   * - Hold buffers
+     - 1,537
+     - 1,550
+     - 1,838
+     - 1,838
+   * - LVT / RVT instances
+     - 1,352 / 32,015
+     - 1,352 / 32,088
+     - 6,516 / 30,841
+     - 6,516 / 30,841
+   * - Power at the workload
+     - 37.565 mW
+     - 37.571 mW
+     - 198.899 mW
+     - 198.925 mW
+   * - Static IR drop VDD / VSS
+     - 0.48 / 0.43%
+     - 0.49 / 0.43%
+     - 1.39 / 1.40%
+     - 1.39 / 1.40%
+   * - Utilization (own floorplan check)
+     - 52.4% (5,318 um2)
+     - 52.4% (5,324 um2)
+     - 
+     - 
+   * - Wire length
+     - 381,108 um
+     - 381,598 um
+     - 479,592 um
+     - 479,592 um
+   * - DRC, sign-off's windows
+     - 0 beyond stock
+     - 0 beyond stock
+     - 0 beyond stock
+     - 0 beyond stock
+   * - DRC, whole die
+     - 74,554, all stock
+     - 74,596, all stock
+     - 1,183,602, all stock
+     - not finished
+   * - Lane pins, views against flat timing
+     - 1.07 ps
+     - 1.06 ps
+     - 
+     - 
+   * - Hold margin asked
+     - 12 ps
+     - 12 ps (12 used)
+     - 14 ps
+     - 14 ps (10 used, top not laid out again)
+   * - Clock skew at own registers, SS / FF
+     - 55.3 / 42.0 ps
+     - tree unchanged
+     - 61.0 / 41.6 ps
+     - 61.0 / 41.6 ps
+   * - LVT reliance of the pipes (worst path with its LVT on RVT)
+     - -217.3 ps
+     - -216.6 ps
+     - 
+     - 
+
+``make eco-analyses`` ran in the release clone after the boundary check (drop maps, LVT paths, keep-out,
+spine stages, clock latency, power summary and the summary page, then hold margin, inventory and clock skew).
+Its hold margin, inventory and clock-skew steps were also run beside it with the same settings into folders of
+their own, so that the figures were at hand before the landing; the inventory with the fix of the commit
+after the release, which counts the ECO's ``ECO_FILLER_*`` cells as fill (the released script refused the ECO
+lane's DEF with ``ECO_FILLER_106_1982 is named like a logic cell``).
 
 Release 1.3 run
 ---------------

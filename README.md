@@ -16,115 +16,144 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-The design is **signed off** at release 1.2.1 (commit 315ec8d). Signed off means that one `make signoff`
-run gives SIGNOFF PASS at every level and the project's own checks pass on its layouts (specification,
-Sign-off). In the release 1.2.1 run, from a new clone beside the locked limits, both levels give SIGNOFF
-PASS with no SLVT instance and the recorded figures; the project's own checks pass (the lane's utilization
-52.4% among them); every lane pin of the lanes' timing views is within 1.07 ps of flat timing; and the
-flow's DRC deck finds no marker outside the stock rules on the whole lane (74,554 stock markers) and on the
-whole top (1,183,602, lanes included). Open in `signoff/pending`: the top's clock skew at its own
-registers, 61.0 ps at SS and 41.6 ps at FF, misses the release aim of 45 and 30 ps (an aim, not a sign-off
-check). Release 1.2.1 puts the lane's port buffers at their pins; release 1.2 sized the lane again for 52%
-and shrank the top around it from 138,770 to 121,474 um2, with no RTL, constraint or test change in either.
-Figures below come from the recorded runs at commits 52b9059 (lane) and 315ec8d (top) and from the release
-run of 315ec8d; later commits change records, documents and trial steps that are off.
+Release 1.3 (commit 6bfbdb3) adds one rule of the function: a descriptor whose BX, BY and BZ are all 0 is a
+null descriptor, and every texel of a group that names it is `32'h00000000`. It is made as an ECO on the
+signed-off release 1.2.1 databases. `eco/` holds the RTL and test patches and the ECO scripts, and
+`build/txd_lane_eco` gets a copy of the released lane with 60 new cells and 13 hold buffers. The top is
+release 1.2.1's (netlist, DEF and pins), its GDS streamed again with the ECO lane.
+
+In the release 1.3 run, from a new clone of 6bfbdb3 beside the locked limits, all four configurations gave SIGNOFF PASS (release 1.2.1's `txd_lane` and `txd_top`, then `txd_lane_eco` and
+`txd_top_eco`), every own check passed on the ECO layouts (lane pins within 1.06 ps of flat timing, flat FF
+hold +7.4 ps), and the ECO lane's whole-die DRC found no marker outside the stock rules. Release 1.3 is
+**not signed off** yet by the specification's rule: the top's whole-die DRC with the ECO lane
+(`make eco-drc-reuse-top`) did not finish in that run and stands in `signoff/pending` (row `drc-top-eco`),
+beside the top's clock skew aim (row `skew-top`). Release 1.2.1 stays signed off.
+
+Figures below come from the recorded runs of the ECO levels (`runs/signoff.csv`, commits 2d9d164 and
+6bfbdb3) and from the release 1.3 run of commit 6bfbdb3, which gave the same figures and GDS; later commits
+change records, documents and the inventory script. Release 1.2.1's figures
+are in the section of that release.
 
 ## Targets and results
 
-Figures from the recorded whole sign-off runs (`signoff run --record`, in `runs/signoff.csv`): the lane's
-on commit 52b9059 and the top's on commit 315ec8d, which is release 1.2.1. The release run from a new clone
-of that commit gave the same figures and layouts; the project's own checks and analyses are from that run.
 Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, in both modes, with
-5% OCV, 35 ps setup and 8 ps hold uncertainty.
+5% OCV, 35 ps setup and 8 ps hold uncertainty. "1.2.1" gives the released figure where the ECO has its own
+target.
 
-| Target | Specification | txd_lane | txd_top |
+| Target | Specification | txd_lane (1.3) | txd_top (1.3) |
 | --- | --- | --- | --- |
-| clk_core 850 MHz, setup slack | >= 0 (release aim lane +50, top +40) | +61.1 ps | +43.5 ps |
-| hold slack, SS and FF, both modes | >= 0 (release aim +3) | +9.3 ps | +7.4 ps; flat FF +7.4 ps |
+| clk_core 850 MHz, setup slack | >= 0; ECO lane +50, top +40 | +60.2 ps (1.2.1 +61.1) | +43.6 ps (1.2.1 +43.5) |
+| hold slack, SS and FF, both modes | >= 0; ECO +3 | +9.8 ps (1.2.1 +9.3) | +7.4 ps; flat FF +7.4 ps |
+| Cells added, removed or resized by the ECO, fill aside | lane < 150, top 0 | 73 added, 0 removed, 0 resized | 0 |
+| Start cells moved | 0 | 0 | 0, DEF equal to 1.2.1's |
+| Changed compare points left to random cycles | none | none (352 undecided points, all in unchanged multiply-add cones) | none new |
+| Null texels checked by the bench | one a pipe of each lane, both sRGB values | 12,552 (every pipe, 661 to 835 a pipe and value) | same bench |
+| Hold margin asked on the ECO lane (`make hold-margin`) | no more than the 12 ps used | 12 ps | |
+| Lane pins, ECO views against flat timing (own check) | within 5 ps | every pin within 1.06 ps | |
 | Throughput, 2 texels per lane | 8 texels a cycle | 8.00 (bench workload) | same bench |
 | Request-to-texel latency, resident block | <= 14 cycles | 14 (13 one wave, 14 two waves) | same bench |
-| SLVT instances | 0 | 0 (LVT 1,352, RVT 32,015) | 0 (LVT 6,516, RVT 30,841, own cells) |
-| Partition utilization | 52% | 52.4% (5,318 um2 of cells, own floorplan check) | n/a |
-| Channel between partitions | <= 12 um | n/a | 10.956 um |
-| Top outline | 1.3:1, wider than tall | n/a | 397.44 x 305.64 um, 1.300 |
-| Die area (goal) | lane <= 20,500 um2, top <= 127,000 um2 (aim 125,000) | 20,128 um2 | 121,474 um2 |
-| Static IR drop | lane 0.6%, top 1.9% (2.5% in all) | 0.48% (VDD), 0.43% (VSS) | 1.39% (VDD), 1.40% (VSS), lanes loaded |
-| Power at the workload | not above release 1.0.1 | 37.56 mW (37.65) | 198.90 mW (199.51), lanes included |
-| Clock skew at the level's own registers (sign-off parasitics) | top <= 45 ps SS, 30 ps FF | 55.3 ps SS, 42.0 ps FF (report only) | 61.0 ps SS, 41.6 ps FF, missed (see open items) |
-| Hold buffers | lane <= 2,300, top <= 2,500 | 1,537 | 1,838 |
-| Cells (synthesis) | 28,000 a lane, 16,000 top | 28,644 | 23,968 own (138,544 all levels) |
+| SLVT instances | 0 | 0 (LVT 1,352, RVT 32,088) | 0 (LVT 6,516, RVT 30,841, own cells) |
+| Partition utilization | 52%, within 1 point | 52.4% (5,324 um2 of cells, own floorplan check) | n/a |
+| Die area (goal) | lane <= 20,500 um2, top <= 127,000 um2 | 20,128 um2 | 121,474 um2 |
+| Static IR drop | lane 0.6%, top 1.9% | 0.49% (VDD), 0.43% (VSS) | 1.39% (VDD), 1.40% (VSS), lanes loaded |
+| Power at the workload | lane <= 37.65 mW, top <= 199.51 mW | 37.57 mW (1.2.1 37.56) | 198.93 mW (1.2.1 198.90), lanes included |
+| Clock skew at the level's own registers (sign-off parasitics) | top <= 45 ps SS, 30 ps FF | clock tree unchanged (frozen); 55.3 ps SS, 42.0 ps FF on 1.2.1 (report only) | 61.0 ps SS, 41.6 ps FF, missed (see open items) |
+| Hold buffers | lane <= 2,300, top <= 2,500 | 1,550 | 1,838 |
+| Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (the edited netlist; 28,644 released) | 23,968 own |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 in 44 of 220 windows | 0 in 248 of 1,240 windows |
-| DRC, whole die, flow's deck in tiles (own check) | no marker beyond a stock block's | 0 (74,554 markers, all in stock rules) | 0 (1,183,602 markers, all in stock rules, lanes included) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 |
+| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | not finished in the release 1.3 run (111 of 242 tiles, see open items) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults of the changed logic all fail the bench | 28 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
-| Flat timing across the levels (own check) | >= 0 | | func SS +31.4 ps setup, FF +7.4 ps hold; shift pass |
-| Lane pins, lane views against flat timing (own check) | within 5 ps | every pin within 1.07 ps | |
+| Flat timing across the levels (own check) | >= 0 | | func SS +30.7 ps setup, FF +7.4 ps hold; shift pass |
 
 ## Closed and open
 
 Closed:
 
-- txd_lane and txd_top: SIGNOFF PASS on their recorded whole runs and in the release 1.2.1 run (bench,
-  coverage, mutants, gatesim, equivalence, crossings, structure, slack in both modes at SS, TT and FF,
-  clocks, electrical, placement, grid, power, static IR drop, routing, DRC in sign-off's windows, LVS,
-  levels, goals; `lock` and `record` in the release run).
-- Release 1.2 outline ([runs/outline-1.2.rst](runs/outline-1.2.rst)): the lane on a 192.132 x 104.76 um
-  die, the top at 397.44 x 305.64 um (121,474 um2, 12.5% less than 1.1) with a 93.96 um spine, the
-  lanes' pins clear of the data macros, the M7 straps on a pitch of 167 tracks so that they straddle every
-  lane's centre line, 48 bumps a rail. The outline was reviewed again (doc/design_review.rst, DR-21 to DR-34).
-- The lanes' timing views against flat timing (`make boundary-timing`, release 1.2.1 run): every lane pin
-  within 1.07 ps, after the lane's port buffers were put at their pins (DR-35,
-  [runs/boundary-timing.rst](runs/boundary-timing.rst)).
-- The project's own checks on the 1.2.1 layouts (`make own-checks`, release run): floorplan and scan targets,
-  Vt mix, four-state runs, scan shift through every chain, flat timing.
-- The flow's DRC deck on the whole die, in the release 1.2.1 run: the lane (`make drc-lane`, 74,554
-  markers, all stock) and the top (`make drc-reuse-top`, 1,183,602 markers, all stock, the lanes' interiors
-  taken from the lane's run; [runs/release-1.2.1.rst](runs/release-1.2.1.rst)).
-- `make analyses`, `make inventory`, `make clock-skew` and `make hold-margin` on the 1.2.1 layouts
-  (release run).
-- Texel pipes at one and three, the analyses of the requirements' known risks, the Murphi models, and the
-  hand-off views, as in release 1.1. RTL freeze at commit 3b1de3b; no RTL change since.
+- txd_lane_eco and txd_top_eco, the ECO's sign-off configurations (the locked limits included unchanged, the
+  patched bench on its own case folder, the ECO netlist proved against the patched RTL): SIGNOFF PASS at both levels, in their recorded runs and in the release 1.3 run (`txd_lane_eco` 31 checks with `frozen`, `equiv`, `rtl` and ten faults; `txd_top_eco` 31 checks with `frozen` and `levels`; `lock` and `record`, 16 of 16 and 17 of 17 figures the same).
+- The lane's `frozen` check against the released lane DEF: ports, pins, pin order, outline, clock tree and
+  placement unchanged, 73 cells added and none removed, resized or moved (DR-37, DR-40). The top freezes its
+  netlist against the released one (ports, netlist, clock tree, logic: 0 changes), and its DEF is the
+  released DEF, byte for byte (sha256 28d7fbf0...).
+- The changed logic: `equiv` and `rtl` prove every changed register; ten planted faults (the released
+  stage-10 select among them, DR-36) and the two drawn mutants in the changed lines fail the bench. The
+  patched bench on the released lane's netlist (`make eco-bench-released-lane`) passes the released runs and
+  fails on 12,552 texels of null groups and on no other texel.
+- Release 1.2.1 stays rebuilt and signed off in the same `make signoff` run, and the ECO steps leave its final
+  files and stamps unchanged (DR-38). In the release 1.3 run `txd_lane` and `txd_top` gave SIGNOFF PASS again with their recorded figures, and the 35 released final files and stamps summed before the ECO steps were unchanged after them.
+- The ECO's hold repair with the 12 ps margin that release 1.2.1's analysis asked for; `make hold-margin` on
+  the ECO lane asks 12 ps again, and the ECO lane's sign-off hold is +9.8 ps (DR-39).
+- Documents: the rule in the interface's check table, the specification's release 1.3 section with its
+  targets, the integration notes on fetching, eviction and the reset value, review rows DR-36 to DR-40.
 
 Open and known weaknesses:
 
-- The top's clock skew at its own registers, 61.0 ps at SS and 41.6 ps at FF against 45 and 30 ps
-  (`signoff/pending`, row `skew-top`; 58.0 and 36.3 ps on release 1.2). The tree builder's own estimate puts
-  every register group between 637 and 646 ps, but on sign-off's parasitics the registers in the middle of the
-  spine (x 150 to 300 um, means 590 to 608 ps at SS) come out earliest and those at its west end latest (mean
-  630 ps, up to 644.5 ps): as on release 1.2, its long trunks, routed on M6 and M7, come out faster after
-  extraction than it estimates. Three trials on release 1.2 did not meet the aim: no non-default rule on the
-  tree (68.5 and 37.7 ps), 60 um between tree buffers (52.6 and 42.5 ps, with 120 ps more insertion delay and
-  setup down to +28.8 ps in the flow) and the clock wire layer of the estimate (the tree builder ignores it).
-  On the 1.2.1 top two trials of a balance step at global route, which puts delay cells in front of the tree
-  nodes whose registers arrive early on the routes, reached 53.3 / 30.5 and 55.5 / 33.9 ps: the routes'
-  estimate does not follow extraction closely enough. Two trials of the router's own repair of the routed
-  tree, on extracted wires, reached 39.2 / 38.9 ps (with 27 ps of hold left missed) and 39.2 / 39.0 ps (with
-  the stage's repair after it, flow setup slack +37.9 ps): the SS aim is met there, the FF aim is not, and the
-  flow's setup slack lies under the top's +40 ps aim ([runs/top-clock-skew.rst](runs/top-clock-skew.rst)). Both steps are in the flow,
-  off; no trial went through sign-off's timing.
-- `make hold-margin` asks 12 ps for the lane and 14 ps for the top against the 10 ps set: near-critical
-  endpoints' flow hold slack exceeds sign-off's by up to 8.8 and 11 ps. Sign-off's hold slack is still
-  +9.3 and +7.4 ps; raising the margin needs another layout of both levels.
-- Equivalence: sign-off's `rtl` check of the lane rests on random cycles for 348 of its 22,417 compare
-  points (multiply-add cones that synthesis rebuilds), as in release 1.1.
-- The texel pipes lean on LVT: with their LVT cells on RVT the worst pipe paths would miss by up to
-  217 ps (-217.3 ps by `make analyses` on the 1.2.1 layouts, -222.8 on 1.2, -326.9 on 1.1;
-  [runs/risk-analyses.rst](runs/risk-analyses.rst)).
-- The top's own logic is 23,968 cells against the hand-sum of 16,000; the 16-slot output buffer is most of
-  the difference (first synthesis record). The locked cell limits (56,000 and 32,000) are twice the
-  requirements' hand-sums.
-- The flow's and sign-off's timing of the top differ most on the request-to-tag-address paths, which carry
-  both the request port's setup budget and the tag macros' hold: the flow's routed setup slack there moves
-  by tens of ps between layouts of the same floorplan (+50.9 ps on 1.2, +45.0 ps on 1.2.1 before the ECO
-  stage), and the ECO stage's setup recovery then keeps more LVT cells (3,297 on 1.2, 6,516 on 1.2.1).
+- The top's clock skew at its own registers misses the release aim of 45 and 30 ps, unchanged by the ECO
+  (`signoff/pending`, row `skew-top`; 61.0 / 41.6 ps on 1.2.1). The trials on 1.2 and 1.2.1 are in
+  [runs/top-clock-skew.rst](runs/top-clock-skew.rst); release 1.3 asks for no further tree work.
+- The ECO's hold repair leaves the paths through the lane's ports as released: a first run resized the
+  `scan_in[0]` port buffer into a delay cell and failed the top's `scan_in[4]` budget by 10.8 ps
+  ([runs/eco-1.3.rst](runs/eco-1.3.rst)). The flow's hold slack of those paths stays under the 12 ps margin
+  (9.9 ps at FF in shift on the worst), and sign-off's hold there is +9.8 ps.
+- The patched bench infers a texel's pipe from the RTL's order only where all of a lane's texels name one
+  block, and it does not test the exact edge at which a DESC write is taken while its slot is in flight.
+- Equivalence: sign-off's `rtl` check of the lane rests on random cycles for 352 of its 22,417 compare
+  points (multiply-add cones that synthesis rebuilds; 348 on 1.2.1), none of them a changed register.
+- The texel pipes lean on LVT (with their LVT cells on RVT the worst pipe paths would miss by up to 216.6 ps, by `make eco-analyses` in the release 1.3 run; 217.3 ps on 1.2.1; [runs/risk-analyses.rst](runs/risk-analyses.rst)).
+- The top's own logic is 23,968 cells against the hand-sum of 16,000; the locked cell limits (56,000 and
+  32,000) are twice the requirements' hand-sums.
+- The flow's and sign-off's timing of the top differ most on the request-to-tag-address paths; the ECO stage
+  of release 1.2.1 kept 6,516 LVT cells there.
 - Flat timing's port budgets count from the register that its own session picks nearest the mean clock
-  arrival, which may be a lane register: its worst func SS setup, +31.4 ps on `scan_in[15]` into
-  `u_lane3`, counts from a lane register 9.8 ps later than the top's pick, at which the same pin has
-  +41.2 ps.
-- A tiled DRC run's KLayout processes stand in process groups of their own: stopping the run's group
-  leaves them running, and they did not end on SIGTERM, only on SIGKILL by their own process numbers
-  (`flow/common/drc_tiles.py` also ends only its timing wrapper after a time-out). Not changed.
+  arrival, which may be a lane register.
+- The released flow scripts hold a few of the router's own options, which the tools' rule keeps in `tools/`
+  ([tools/README.rst](tools/README.rst)); they stay as released because release 1.2.1 is rebuilt from them.
+- A tiled DRC run's KLayout processes stand in process groups of their own and end only on SIGKILL.
+
+## Release 1.3
+
+Release 1.3 is commit 6bfbdb3, the null-descriptor ECO on release 1.2.1 ([runs/eco-1.3.rst](runs/eco-1.3.rst)).
+The null check comes first, ahead of every error check, and a null group is looked up, fetched and decoded
+like any other, so it can evict other textures' blocks; a null slot reads as 4x4x4 linear after an APB reset
+until it is written again. The change sits in each texel pipe with no new register: an error texel's tag
+carries "null" in its sRGB bit from stage 5, and stage 10 clears an error texel with that bit set. The edit is
+written by hand at the changed registers (`eco/null_descriptor.tcl`, 30 cells a pipe), once on the released
+synthesized netlist, which is the ECO's reference netlist, and once on a copy of the routed lane.
+
+| Figure | txd_lane 1.2.1 | txd_lane 1.3 | txd_top 1.2.1 | txd_top 1.3 |
+| --- | --- | --- | --- | --- |
+| Setup / hold slack at sign-off | +61.1 / +9.3 ps | +60.2 / +9.8 ps | +43.5 / +7.4 ps | +43.6 / +7.4 ps |
+| Cells added / removed / resized / moved | | 73 / 0 / 0 / 0 | | 0 / 0 / 0 / 0 |
+| Hold buffers | 1,537 | 1,550 | 1,838 | 1,838 |
+| LVT instances | 1,352 | 1,352 | 6,516 | 6,516 |
+| Power at the workload | 37.56 mW | 37.57 mW | 198.90 mW | 198.93 mW |
+| Static IR drop VDD / VSS | 0.48 / 0.43% | 0.49 / 0.43% | 1.39 / 1.40% | 1.39 / 1.40% |
+| Utilization (own floorplan check) | 52.4% (5,318 um2) | 52.4% (5,324 um2) | | |
+| Wire length | 381,108 um | 381,598 um | 479,592 um | 479,592 um |
+| Whole-die DRC markers, all in stock rules | 74,554 | 74,596 | 1,183,602 | not finished |
+| Lane pins, views against flat timing | 1.07 ps | 1.06 ps | | |
+| Hold margin asked (`make hold-margin`) | 12 ps | 12 ps | 14 ps | 14 ps |
+
+From a new clone of commit 6bfbdb3 beside the locked limits, with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** for `txd_lane` (29 checks) and `txd_top` (30 checks), both
+with `lock` 3 of 3 and every recorded figure the same, then for `txd_lane_eco` (31 checks, 16 of 16 figures
+the same) and `txd_top_eco` (31 checks, 17 of 17 the same), with the project's own checks on both releases,
+in 92 minutes. Its check of the released builds found the 35 final files and stamps unchanged by the ECO
+steps. In the same clone the ECO lane's whole-die DRC passed (74,596 markers, all stock), `make
+eco-boundary-timing` passed (1.06 ps), and `make eco-analyses`, `make handoff HANDOFF_UPDATE=1` and
+`make eco-bench-released-lane` ran (figures above). The top's whole-die DRC with the ECO lane, which accepted the ECO
+lane's sealed run, started beside the ECO top's sign-off and was stopped after 51 minutes at 111 of its 242
+tiles: with four latch-up tiles at a time it needed about two hours more, past the time the work had to
+land. It is open. The ECO levels' GDS equal the working checkout's record by record. The run is
+recorded in [runs/eco-1.3.rst](runs/eco-1.3.rst).
+
+A release is rebuilt from its commit, cloned beside the locked limits with an empty build folder. Release 1.3:
+`make signoff SIGNOFF_FLAGS=--release` rebuilds and signs off release 1.2.1 and then the ECO on it, with the
+own checks of both; then `make eco-boundary-timing`, `make eco-drc-lane eco-drc-reuse-top`, `make eco-analyses`
+and `make handoff`. Release 1.2.1 alone: the same commit's `make signoff` runs it first, or commit 315ec8d;
+then `make boundary-timing`, `make drc-lane`, `make drc-reuse-top` and `make handoff HANDOFF_RELEASE=1.2.1`.
 
 ## Release 1.2.1
 
@@ -242,7 +271,7 @@ limits beside it.
 
 The block is the ASTC 3D volume-texture decoder of one texture unit: four lanes of two texel pipes, 8 texels
 a cycle at 850 MHz on ASAP7 with LVT and RVT cells only, 14 cycles from request to texel for a resident
-block, 198.9 mW at the testbench workload (release 1.2.1), 397.44 x 305.64 um. Its open items are listed above. Known
+block, 198.9 mW at the testbench workload (release 1.3), 397.44 x 305.64 um, a null descriptor reading as zero from release 1.3 on. Its open items are listed above. Known
 limitations for integration (groups of three or more waves, the HDR rule, the reference model's cross-check
 coverage, two top mutants that no legal input reaches) are in the integration notes.
 
@@ -250,15 +279,20 @@ coverage, two top mutants that no legal input reaches) are in the integration no
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, the top bench at one and three texel pipes (`make pipes-check`), sign-off function checks of both levels, lane flow through global placement, equivalence of its netlist, floorplan check, early sign-off of both levels |
+| `make ci` | the test command: model self-test, the top bench at one and three texel pipes (`make pipes-check`), sign-off function checks of both levels and of both ECO configurations, lane flow through global placement, equivalence of its netlist, floorplan check, early sign-off of both levels |
 | `make kit` | run-time copy of the ASAP7 platform without SLVT cells, in `build/kit` |
 | `make place-lane`, `make finish-lane`, `make abstract-lane` | lane flow to placement, to GDS, and its views for the top (LEF, Liberty per corner, from the lane's sign-off parasitics) |
 | `make finish-top` | top flow to GDS, with the lane's views and GDS |
 | `make drc-lane`, `make drc-top` | the flow's KLayout rule deck on the whole GDS in tiles, 12 KLayout processes at a time, with one marker database and a count by rule in `reports/6_drc*`; fails on any rule outside `flow/common/drc_stock.txt`. `make drc-probe` checks the tiling on a cut of the lane with added errors; `make drc-reuse-top` gives the top's markers with the lanes' interiors taken from the lane's run, and `make drc-reuse-probe-top` checks that method on cuts with added errors |
-| `make signoff` | rebuilds both levels from a clean checkout, runs the lane's whole sign-off, writes its views, builds the top, runs its whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds both levels from a clean checkout, runs the lane's whole sign-off, writes its views, builds the top, runs its whole sign-off and the project's own checks, then the same for the release 1.3 ECO; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make inventory`, `make hold-margin`, `make clock-skew` | placed instances by kind, hold buffers by class and the Vt mix of each final layout; the flow's hold slack against sign-off's at every endpoint and the margin it calls for; the top's clock arrivals by register group on sign-off's parasitics |
 | `make own-checks`, `make boundary-timing`, `make analyses` | the project's own checks on the final layouts; lane pins' slack with views against flat timing; the analyses of the known risks |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, checked against `handoff/manifest.tsv` |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, checked against `handoff/manifest.tsv`; release 1.3 by default, `HANDOFF_RELEASE=1.2.1` for the released views |
+| `make eco-source` | release 1.3's copy in `build/eco`: the sources with `eco/rtl.patch` and `eco/tests.patch` applied, and the null case from the patched model |
+| `make eco-lane`, `make eco-top` | the ECO lane from a copy of the released lane's final database (`eco/lane_eco.tcl`), its views from its own sign-off parasitics, and the released top's GDS streamed again with it |
+| `make eco-signoff`, `make eco-own-checks` | the whole sign-off of both ECO levels and the project's own checks on them (part of `make signoff`) |
+| `make eco-boundary-timing`, `make eco-analyses`, `make eco-drc-lane`, `make eco-drc-reuse-top` | the boundary check, the analyses and hold margin, and the whole-die DRC of the ECO layouts |
+| `make eco-bench-released-lane`, `make eco-function` | the patched bench on the released lane's netlist; lock, design and bench of both ECO configurations (in CI) |
 | `make model` | Murphi models of the cache protocol (outside CI, about 5 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
