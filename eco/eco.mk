@@ -25,7 +25,7 @@ $(ECO_SOURCE)/manifest.txt: $(ECO_SOURCE).sum
 # the ECO's builds: the lane from the released lane's final database, the top from the released top's
 ECO_MAKE = $(MAKE) --no-print-directory -f eco/stages.mk
 .PHONY: eco-lane eco-abstract-lane eco-top eco-signoff eco-own-checks eco-check-final eco-vt-mix eco-boundary-timing \
-	eco-drc-lane eco-drc-reuse-top
+	eco-drc-lane eco-drc-reuse-top eco-drc-diff
 
 eco-lane: kit eco-source finish-lane
 	$(ECO_MAKE) LEVEL=lane synth finish
@@ -42,6 +42,18 @@ eco-drc-lane: eco-lane
 
 eco-drc-reuse-top: eco-top eco-drc-lane
 	$(ECO_MAKE) LEVEL=top drc-reuse
+
+# the whole-die DRC markers of the ECO against release 1.2.1's, marker by marker, rule and lane; the released
+# reports are those of make drc-lane and make drc-reuse-top in the same build folder
+eco-drc-diff:
+	@for f in build/txd_lane/reports/6_drc.lyrdb build/txd_lane_eco/reports/6_drc.lyrdb \
+	    build/txd_top/reports/6_drc_reuse.lyrdb build/txd_top_eco/reports/6_drc_reuse.lyrdb; do \
+	    test -s $$f || { echo "eco-drc-diff: no $$f"; exit 1; }; done
+	python3 scripts/analysis/drc_marker_diff.py --before build/txd_lane/reports/6_drc.lyrdb \
+	    --after build/txd_lane_eco/reports/6_drc.lyrdb
+	python3 scripts/analysis/drc_marker_diff.py --before build/txd_top/reports/6_drc_reuse.lyrdb \
+	    --after build/txd_top_eco/reports/6_drc_reuse.lyrdb --def build/txd_top_eco/6_final.def \
+	    --block-def build/txd_lane_eco/6_final.def --master txd_lane
 
 # the ECO's sign-off at both levels: the lane's views for the top come from its own sign-off parasitics
 eco-signoff: eco-lane
