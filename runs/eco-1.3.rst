@@ -202,7 +202,7 @@ Release 1.2.1 from its release run, release 1.3 from the release 1.3 run (sign-o
      - 74,554, all stock
      - 74,596, all stock
      - 1,183,602, all stock
-     - not finished
+     - 1,183,835, all stock
    * - Lane pins, views against flat timing
      - 1.07 ps
      - 1.06 ps
@@ -278,8 +278,12 @@ apart from dates (``scripts/gds_same.py``: 6,698,703 records of the lane, 19,176
      - 55 minutes
    * - ``make -f eco/stages.mk LEVEL=top drc-reuse`` (9 and 4 processes)
      - accepted the ECO lane's sealed run and the lane copies in the top's GDS; stopped after 51 minutes at
-       111 of 242 tiles, not finished
+       111 of 242 tiles so that the work could land in time
      - 
+   * - ``make -f eco/stages.mk LEVEL=top drc-reuse DRC_JOBS=14 DRC_LATCHUP_JOBS=12``, again in the same build
+       folder after the sign-off runs had ended
+     - 242 tiles, 1,183,835 markers, all in stock rules, 0 in other rules (258 rules run)
+     - 103 minutes (73,304 tile seconds)
 
 The boundary check ran with the ECO's settings (``make`` line of its log)::
 
@@ -292,11 +296,70 @@ The top's DRC log shows the seal taken::
   drc reuse: build/txd_lane_eco/reports/6_drc.lyrdb is the sealed run of build/txd_lane_eco/6_final.gds (5f6af5c8d240), with this deck and tiling
   drc reuse: txd_lane in 6_final.gds equals build/txd_lane_eco/6_final.gds: 166 cells, 458420 shapes, the same geometry on every layer
 
-Its tiles ran slower than in release 1.2.1's run (four latch-up tiles at a time instead of six, beside the
-ECO top's sign-off and the boundary check). At 51 minutes it had done the tiles that took 22,039 of release
-1.2.1's 61,801 tile seconds, and the rest, mostly latch-up tiles, needed about two hours more. It was stopped by
-its own process numbers so that the work could land in time, and stands open in ``signoff/pending``.
+The first attempt ran slower than release 1.2.1's run (four latch-up tiles at a time instead of six, beside the
+ECO top's sign-off and the boundary check) and was stopped by its own process numbers at 51 minutes. The
+second ran alone on the same checkout and build folder (the inputs' sums unchanged, the lane's seal accepted
+again) and ended::
 
-The lane's whole-die DRC against release 1.2.1's, by rule: 42 markers more, all in rules that stock blocks
-break, from the new cells and rerouted nets (V5.M6.AUX.2 +36, M4.S.5 +4, M5.S.5 +2); the other nine rules
-have the same counts.
+  drc reuse: band 2.256 um; 71 outputs run on the whole die, 193 take the lane interiors from the lane's run; ACTIVE.LUP.1 runs on the whole die
+  drc reuse: 242 tiles, 73304 tile seconds, in 6176 s; markers 1183835, of which 179328 from the lane's run and 0 joined from parts (0 parts from the lane's run)
+  rules run 258, markers 1183835, in stock rules 1183835, in other rules 0
+
+The whole-die DRC markers against release 1.2.1's, marker by marker (``make eco-drc-diff``,
+``scripts/analysis/drc_marker_diff.py``, on the release 1.3 run's reports and release 1.2.1's release run's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule (all stock)
+     - lane alone
+     - u_lane0
+     - u_lane1
+     - u_lane2
+     - u_lane3
+     - top outside the lanes
+   * - M4.S.5, added / removed
+     - 10 / 6
+     - 10 / 6
+     - 10 / 6
+     - 10 / 6
+     - 10 / 6
+     - 0 / 0
+   * - M5.S.5
+     - 2 / 0
+     - 2 / 0
+     - 2 / 0
+     - 2 / 0
+     - 2 / 0
+     - 0 / 0
+   * - V5.M6.AUX.2
+     - 65 / 29
+     - 105 / 46
+     - 110 / 53
+     - 65 / 29
+     - 110 / 53
+     - 0 / 0
+   * - Net change
+     - +42 (74,554 to 74,596)
+     - +65
+     - +63
+     - +42
+     - +63
+     - 0
+
+Every changed marker lies in one of the four lane copies, in the three rules in which the lane alone changed,
+from its new cells and rerouted nets; the other rules have the same counts at both levels. V5.M6.AUX.2 is
+one of the outputs that the method runs on the whole die, since the top draws M6 up to 50.7 um into the lane
+boxes (log line "the top draws into the lane boxes"); in u_lane2 its change equals the lane's alone, in the
+other three lanes 40 to 45 more markers of it appear and 17 to 24 more go; which of the top's shapes over
+those lanes makes the difference was not examined. The top's markers outside the lanes are release 1.2.1's, marker for marker.
+
+Verdict
+-------
+
+With the top's whole-die DRC passed, release 1.3 (commit 6bfbdb3) meets the specification's sign-off rule:
+``txd_lane``, ``txd_top``, ``txd_lane_eco`` and ``txd_top_eco`` gave SIGNOFF PASS in one ``make signoff``
+run, every own check passed on the ECO layouts, the whole-die DRC of both ECO levels found no marker outside
+the stock rules, and every ECO target of the specification's section "Release 1.3" is met. The top's clock
+skew at its own registers (61.0 ps SS, 41.6 ps FF) still misses the aim of 45 and 30 ps, as in release 1.2.1,
+and stays in ``signoff/pending``.

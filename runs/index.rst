@@ -317,6 +317,16 @@ Runs
      - 0
      - ECO lane whole die: 0 outside the stock rules (74,596); ECO top whole die: stopped at 111 of 242 tiles
      - SIGNOFF PASS on all four configurations, figures the same as the records; boundary check 1.06 ps
+   * - Release 1.3, the top's whole-die DRC with the ECO lane again in the same clone and build folder
+       (``make -f eco/stages.mk LEVEL=top drc-reuse``, alone)
+     - top
+     - DRC
+     - 
+     - 
+     - 
+     - 
+     - ECO top whole die: 0 outside the stock rules (1,183,835), the ECO lane's sealed run reused
+     - every marker changed from release 1.2.1's run lies in a lane copy (``make eco-drc-diff``)
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``. Run records of release 1.2: ``outline-1.2.rst``, ``drc-reuse.rst`` and

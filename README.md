@@ -24,14 +24,16 @@ release 1.2.1's (netlist, DEF and pins), its GDS streamed again with the ECO lan
 
 In the release 1.3 run, from a new clone of 6bfbdb3 beside the locked limits, all four configurations gave SIGNOFF PASS (release 1.2.1's `txd_lane` and `txd_top`, then `txd_lane_eco` and
 `txd_top_eco`), every own check passed on the ECO layouts (lane pins within 1.06 ps of flat timing, flat FF
-hold +7.4 ps), and the ECO lane's whole-die DRC found no marker outside the stock rules. Release 1.3 is
-**not signed off** yet by the specification's rule: the top's whole-die DRC with the ECO lane
-(`make eco-drc-reuse-top`) did not finish in that run and stands in `signoff/pending` (row `drc-top-eco`),
-beside the top's clock skew aim (row `skew-top`). Release 1.2.1 stays signed off.
+hold +7.4 ps), and the whole-die DRC of the ECO lane and of the top with it found no marker outside the
+stock rules (the top's run, `make eco-drc-reuse-top`, finished in the same clone and build folder after the
+sign-off). Release 1.3 is **signed off** by the specification's rule: all four configurations give SIGNOFF
+PASS in one `make signoff` run, every own check passes on the ECO layouts, and every ECO target is met.
+The top's clock skew aim, unchanged from release 1.2.1, stays open (`signoff/pending`, row `skew-top`).
+Release 1.2.1 stays signed off.
 
 Figures below come from the recorded runs of the ECO levels (`runs/signoff.csv`, commits 2d9d164 and
 6bfbdb3) and from the release 1.3 run of commit 6bfbdb3, which gave the same figures and GDS; later commits
-change records, documents and the inventory script. Release 1.2.1's figures
+change records, documents and the inventory script, and add the DRC marker comparison. Release 1.2.1's figures
 are in the section of that release.
 
 ## Targets and results
@@ -62,7 +64,7 @@ target.
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (the edited netlist; 28,644 released) | 23,968 own |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 in 44 of 220 windows | 0 in 248 of 1,240 windows |
-| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | not finished in the release 1.3 run (111 of 242 tiles, see open items) |
+| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | 0 (1,183,835 markers, all in stock rules; ECO lane's run reused) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults of the changed logic all fail the bench | 28 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 | Flat timing across the levels (own check) | >= 0 | | func SS +30.7 ps setup, FF +7.4 ps hold; shift pass |
@@ -77,6 +79,10 @@ Closed:
   placement unchanged, 73 cells added and none removed, resized or moved (DR-37, DR-40). The top freezes its
   netlist against the released one (ports, netlist, clock tree, logic: 0 changes), and its DEF is the
   released DEF, byte for byte (sha256 28d7fbf0...).
+- Whole-die DRC of both ECO levels with the flow's deck, in the release 1.3 clone: the ECO lane 74,596 markers
+  and the top with it 1,183,835 (the ECO lane's sealed run reused for the lane interiors), all in stock rules
+  and none in another. Against release 1.2.1's runs the changes are all inside the lane copies, in M4.S.5,
+  M5.S.5 and V5.M6.AUX.2 (`make eco-drc-diff`, [runs/eco-1.3.rst](runs/eco-1.3.rst)).
 - The changed logic: `equiv` and `rtl` prove every changed register; ten planted faults (the released
   stage-10 select among them, DR-36) and the two drawn mutants in the changed lines fail the bench. The
   patched bench on the released lane's netlist (`make eco-bench-released-lane`) passes the released runs and
@@ -132,7 +138,7 @@ synthesized netlist, which is the ECO's reference netlist, and once on a copy of
 | Static IR drop VDD / VSS | 0.48 / 0.43% | 0.49 / 0.43% | 1.39 / 1.40% | 1.39 / 1.40% |
 | Utilization (own floorplan check) | 52.4% (5,318 um2) | 52.4% (5,324 um2) | | |
 | Wire length | 381,108 um | 381,598 um | 479,592 um | 479,592 um |
-| Whole-die DRC markers, all in stock rules | 74,554 | 74,596 | 1,183,602 | not finished |
+| Whole-die DRC markers, all in stock rules | 74,554 | 74,596 | 1,183,602 | 1,183,835 |
 | Lane pins, views against flat timing | 1.07 ps | 1.06 ps | | |
 | Hold margin asked (`make hold-margin`) | 12 ps | 12 ps | 14 ps | 14 ps |
 
@@ -143,11 +149,13 @@ the same) and `txd_top_eco` (31 checks, 17 of 17 the same), with the project's o
 in 92 minutes. Its check of the released builds found the 35 final files and stamps unchanged by the ECO
 steps. In the same clone the ECO lane's whole-die DRC passed (74,596 markers, all stock), `make
 eco-boundary-timing` passed (1.06 ps), and `make eco-analyses`, `make handoff HANDOFF_UPDATE=1` and
-`make eco-bench-released-lane` ran (figures above). The top's whole-die DRC with the ECO lane, which accepted the ECO
-lane's sealed run, started beside the ECO top's sign-off and was stopped after 51 minutes at 111 of its 242
-tiles: with four latch-up tiles at a time it needed about two hours more, past the time the work had to
-land. It is open. The ECO levels' GDS equal the working checkout's record by record. The run is
-recorded in [runs/eco-1.3.rst](runs/eco-1.3.rst).
+`make eco-bench-released-lane` ran (figures above). The top's whole-die DRC with the ECO lane accepted the ECO
+lane's sealed run; a first attempt beside the ECO top's sign-off was stopped at 111 of its 242 tiles so that
+the work could land, and the run again in the same clone and build folder, alone, passed (1,183,835 markers,
+all in stock rules, 103 minutes at 14 and 12 processes). Against release 1.2.1's run every changed marker lies
+in a lane copy, in the three stock rules in which the lane alone changed (`make eco-drc-diff`). The ECO
+levels' GDS equal the working checkout's record by record. The run is recorded in
+[runs/eco-1.3.rst](runs/eco-1.3.rst).
 
 A release is rebuilt from its commit, cloned beside the locked limits with an empty build folder. Release 1.3:
 `make signoff SIGNOFF_FLAGS=--release` rebuilds and signs off release 1.2.1 and then the ECO on it, with the
