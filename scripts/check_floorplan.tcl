@@ -466,8 +466,52 @@ dict for {clock count} $chain_counts {
         incr chain_faults
     }
 }
+
+# Spare clusters' flops may stay off the chains while every clock, data and scan input is tied to its level.
+# One spare scan flop a cluster is expected; a spare flop tied only in part is a fault.
+proc tie_level {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set master [[$driver getInst] getMaster]
+        if {[regexp {^TIELO} [$master getName]]} { return low }
+        if {[regexp {^TIEHI} [$master getName]]} { return high }
+    }
+    return ""
+}
+set tie_levels {CLK low D low SI low SE low SETN high RESETN high}
+set clusters {}
+set spare_tied {}
+set spare_scan 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+    dict set clusters $cluster 1
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master]} continue
+    set tied 0
+    set loose {}
+    dict for {pin level} $tie_levels {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        if {[tie_level $iterm] eq $level} { incr tied } else { lappend loose "$pin not $level" }
+    }
+    if {[llength $loose]} {
+        fail "chains: spare flop [$inst getName] is [expr {$tied ? "half tied" : "not tied"}] ([join $loose {, }])"
+        incr chain_faults
+        continue
+    }
+    dict set spare_tied $inst 1
+    if {[regexp {^SDFH} $master]} { incr spare_scan }
+}
+set line "chains: $spare_scan spare scan flops off the chains, tied ([dict size $clusters] clusters)"
+set others [expr {[dict size $spare_tied] - $spare_scan}]
+if {$others} { append line ", other spare flops tied: $others" }
+if {$spare_scan != [dict size $clusters]} { fail $line; incr chain_faults } else { pass $line }
+
 set off_chain 0
 foreach inst [$block getInsts] {
+    if {[dict exists $spare_tied $inst]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {^SDFH} $master] && ![dict exists $on_chain $inst]} { incr off_chain }
     if {[regexp {^DFFHQN} $master] && ![regexp {\mstage[12](?![0-9])} [$inst getName]]} { incr off_chain }

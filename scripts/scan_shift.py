@@ -5,6 +5,13 @@ import sys
 EXTRA_CYCLES = 128
 HIGH_INPUTS = re.compile(r"(rst_n|resetn)$")
 SHIFT_INPUTS = ("scan_en", "test_mode")
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
+# a spare flop's inputs and the tie level each must be on
+SPARE_TIES = (
+    (re.compile(r"^SDF"), {"CLK": "low", "D": "low", "SI": "low", "SE": "low"}),
+    (re.compile(r"^DFFASR"), {"CLK": "low", "D": "low", "SETN": "high", "RESETN": "high"}),
+    (re.compile(r"^DFF"), {"CLK": "low", "D": "low"}),
+)
 
 SHIFT_BODY = """
   bit pattern [CHAINS][CYCLES];
@@ -185,6 +192,43 @@ def output_pin(cell, pin, blocks):
     return pin in ("Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L")
 
 
+def tie_levels(module):
+    levels = {}
+    for instance, cell in module.cells.items():
+        for prefix, pin, level in (("TIELO", "L", "low"), ("TIEHI", "H", "high")):
+            net = module.drivers.get((instance, pin, 0))
+            if cell.startswith(prefix) and net is not None:
+                levels[net] = level
+    return levels
+
+
+def spare_flops(module):
+    levels = tie_levels(module)
+    clusters = set()
+    tied = {}
+    faults = []
+    for instance, cell in sorted(module.cells.items()):
+        name = SPARE_NAME.match(instance)
+        if not name:
+            continue
+        clusters.add(name.group(1))
+        pins = next((pins for pattern, pins in SPARE_TIES if pattern.match(cell)), None)
+        if pins is None:
+            continue
+        loose = []
+        for pin, level in pins.items():
+            bits = module.bits(module.connections[instance].get(pin, ""))
+            net = module.find(bits[0]) if len(bits) == 1 and bits[0] is not None else None
+            if levels.get(net) != level:
+                loose.append(f"{pin} not {level}")
+        if loose:
+            state = "half tied" if len(loose) < len(pins) else "not tied"
+            faults.append(f"spare flop {instance} is {state} ({', '.join(loose)})")
+        else:
+            tied[instance] = cell
+    return tied, clusters, faults
+
+
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
@@ -224,6 +268,16 @@ class Level:
         self.module = read_netlist(netlist)
         self.report = read_report(report)
         self.module.index_loads(blocks)
+        spares, clusters, faults = spare_flops(self.module)
+        spare_scan = sum(1 for cell in spares.values() if cell.startswith("SDFH"))
+        self.spare_note = (f"{self.module.name}: {spare_scan} spare scan flops off the chains, tied "
+                           f"({len(clusters)} clusters)")
+        if len(spares) > spare_scan:
+            self.spare_note += f", other spare flops tied: {len(spares) - spare_scan}"
+        if spare_scan != len(clusters):
+            faults.append(f"{spare_scan} spare scan flops tied, for {len(clusters)} clusters")
+        if faults:
+            raise ScanError(f"{netlist}: " + "; ".join(faults))
         self.blocks = blocks
         self.chains = {}
         width = self.module.widths.get("scan_in")
@@ -232,10 +286,10 @@ class Level:
         indexes = range(width[0], width[1] + 1) if width else [None]
         for index in indexes:
             self.chains[index] = self.trace(index)
-        flops = sum(1 for cell in self.module.cells.values() if cell.startswith("SDFH"))
+        flops = sum(1 for name, cell in self.module.cells.items() if cell.startswith("SDFH") and name not in spares)
         traced = sum(chain["own_flops"] for chain in self.chains.values())
         if flops != traced:
-            raise ScanError(f"{netlist}: {flops} scan flops, {traced} on chains")
+            raise ScanError(f"{netlist}: {flops} scan flops besides tied spares, {traced} on chains")
         for index, chain in self.report.items():
             if index not in self.chains:
                 raise ScanError(f"{report}: chain {index} has no scan_in port")
@@ -377,7 +431,9 @@ def main():
             netlist, report = entry.split(",")
             block = Level(netlist, report, {})
             blocks[block.module.name] = block
+            print(block.spare_note)
         level = Level(arguments.netlist, arguments.chains, blocks)
+        print(level.spare_note)
         harness(level, arguments.harness)
     except (ScanError, OSError) as error:
         print(f"SCAN SHIFT FAIL: {error}")
