@@ -255,15 +255,16 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 diff -ruN a/tb/txd_scoreboard.sv b/tb/txd_scoreboard.sv
 --- a/tb/txd_scoreboard.sv
 +++ b/tb/txd_scoreboard.sv
-@@ -37,6 +37,7 @@
+@@ -37,6 +37,8 @@
      bit     clean;
      bit     intake_idle;
      longint oldest_accept;
 +    logic [287:0] blocks;
++    int     edge_side;
    } record_t;
  
    logic [255:0] expected [0:MAX_GROUPS-1];
-@@ -69,12 +70,29 @@
+@@ -69,12 +71,53 @@
    int     timed_by_waves [1:8];
    int     longest_by_waves [1:8];
  
@@ -275,13 +276,37 @@ diff -ruN a/tb/txd_scoreboard.sv b/tb/txd_scoreboard.sv
 +  int     null_wrong = 0;
 +  int     other_wrong = 0;
 +
++  // groups of a rewritten slot, judged under the new value's twin from take_edge on
++  // Side 0 counts the groups accepted at the edge before take_edge, side 1 those accepted at take_edge.
++  int     edge_twin [0:MAX_GROUPS-1];
++  bit     edge_armed = 1'b0;
++  int     edge_slot = 0;
++  longint take_edge = -1;
++  int     edge_accepted [0:1];
++  int     edge_delivered [0:1];
++  int     edge_wrong [0:1];
++  int     edge_group [0:1];
++
    initial begin
      for (int i = 0; i < 32; i++) latency_histogram[i] = 0;
      for (int i = 1; i <= 8; i++) timed_by_waves[i] = 0;
      for (int i = 1; i <= 8; i++) longest_by_waves[i] = 0;
 +    clear_null_counts();
++    for (int i = 0; i < MAX_GROUPS; i++) edge_twin[i] = -1;
++    clear_edge();
    end
  
++  task automatic clear_edge();
++    edge_armed = 1'b0;
++    take_edge = -1;
++    for (int side = 0; side < 2; side++) begin
++      edge_accepted[side] = 0;
++      edge_delivered[side] = 0;
++      edge_wrong[side] = 0;
++      edge_group[side] = -1;
++    end
++  endtask
++
 +  task automatic clear_null_counts();
 +    for (int s = 0; s < 2; s++) begin
 +      null_texels[s] = 0;
@@ -293,7 +318,7 @@ diff -ruN a/tb/txd_scoreboard.sv b/tb/txd_scoreboard.sv
    task automatic report(input string text);
      errors++;
      if (errors <= ERROR_LIMIT) $display("ERROR %0t scoreboard: %s", $realtime, text);
-@@ -83,9 +101,34 @@
+@@ -83,9 +126,34 @@
    task automatic load(input string name, input string path);
      case_name = name;
      for (int i = 0; i < MAX_GROUPS; i++) expected[i] = '0;
@@ -328,11 +353,15 @@ diff -ruN a/tb/txd_scoreboard.sv b/tb/txd_scoreboard.sv
    task automatic flush();
      queue.delete();
      intake_busy_until = -1000;
-@@ -194,6 +237,12 @@
+@@ -194,6 +262,16 @@
            delivered++;
            checked_total++;
            want = expected[record.group];
 +          if (null_group[record.group]) count_null(record);
++          if (record.edge_side >= 0) begin
++            edge_delivered[record.edge_side]++;
++            for (int i = 0; i < 8; i++) if (tex_data[32*i +: 32] !== want[32*i +: 32]) edge_wrong[record.edge_side]++;
++          end
 +          for (int i = 0; i < 8; i++) begin
 +            if (tex_data[32*i +: 32] === want[32*i +: 32]) continue;
 +            if (null_group[record.group]) null_wrong++;
@@ -341,11 +370,22 @@ diff -ruN a/tb/txd_scoreboard.sv b/tb/txd_scoreboard.sv
            if (tex_data !== want) begin
              report($sformatf("case %s group %0d (texture slot %0d) accepted at edge %0d: wrong texels", case_name,
                               record.group, record.texture, record.accept_edge));
-@@ -250,6 +299,7 @@
+@@ -250,6 +328,18 @@
          record.clean = misses_outstanding == 0 && edge_count - last_fill_edge > DECODE_SETTLE;
          record.intake_idle = edge_count > intake_busy_until;
          record.oldest_accept = queue.size() > 0 ? queue[0].accept_edge : edge_count;
 +        record.blocks = req_block;
++        record.edge_side = -1;
++        if (edge_armed && take_edge >= 0 && int'(req_texture) == edge_slot && req_group >= 0
++            && edge_twin[req_group] >= 0) begin
++          if (edge_count >= take_edge) record.group = edge_twin[req_group];
++          if (edge_count == take_edge - 1) record.edge_side = 0;
++          if (edge_count == take_edge) record.edge_side = 1;
++          if (record.edge_side >= 0) begin
++            edge_accepted[record.edge_side]++;
++            edge_group[record.edge_side] = record.group;
++          end
++        end
          // a group that waited behind the one before it starts its waves only when that one has finished
          intake_busy_until = (intake_busy_until > edge_count ? intake_busy_until : edge_count)
                              + (record.waves_known ? record.waves : 8);
@@ -418,7 +458,7 @@ diff -ruN a/tb/txd_top_tb.sv b/tb/txd_top_tb.sv
      $display("bench: case %s: %0d groups, %0d blocks, %0d second blocks", name, group_count, block_count, block2_count);
    endtask
  
-@@ -1599,10 +1612,293 @@
+@@ -1599,10 +1612,464 @@
      check_counters("end of reset_sweep");
    endtask
  
@@ -641,6 +681,158 @@ diff -ruN a/tb/txd_top_tb.sv b/tb/txd_top_tb.sv
 +      end
 +  endtask
 +
++  // groups of one slot, one a cycle, across the edge at which the core takes a DESC write
++  // The core takes the write at the third clk_core edge after the crossing's request rises. With the crossing
++  // idle the request rises at the pclk edge after S, the only edge that gives apb_pready at S+4.
++  localparam int EDGE_STREAM = 40;
++  // a request edge this close to a clk_core edge could be synchronized at either edge
++  localparam real EDGE_MARGIN_NS = 0.15;
++  int  edge_offset = 0;
++  bit  edge_after_null = 1'b0;
++  real last_core_rise = 0.0;
++  int  edge_sets [$];
++
++  always @(posedge clk_core) last_core_rise = $realtime;
++
++  function automatic real next_core_rise(real at);
++    return last_core_rise + core_period * $ceil((at - last_core_rise) / core_period);
++  endfunction
++
++  // one-wave twin sets on entries of their own, each texel apart under the null and the legal values
++  task automatic choose_edge_sets();
++    edge_sets.delete();
++    foreach (twin_sets[n]) begin
++      int waves;
++      bit known;
++      bit apart;
++      group_waves(twin_sets[n], waves, known);
++      if (!known || waves != 1 || !group_settles(twin_sets[n])) continue;
++      apart = 1'b1;
++      for (int a = 0; a < 2; a++)
++        for (int b = 2; b < 4; b++)
++          for (int i = 0; i < 8; i++)
++            if (u_scoreboard.expected[twin_sets[n] + a][32*i +: 32] == u_scoreboard.expected[twin_sets[n] + b][32*i +: 32])
++              apart = 1'b0;
++      if (apart) edge_sets.push_back(twin_sets[n]);
++    end
++    if (edge_sets.size() < 4)
++      finish_bench($sformatf("case %s has %0d one-wave resident twin sets with every texel apart, the edge test needs 4",
++                             case_name, edge_sets.size()));
++  endtask
++
++  // a pclk edge P whose write would set up at P + 10 ns and raise its request at P + 20 ns, that request
++  // falling in the given third of the clk_core period
++  task automatic wait_request_phase(input int third);
++    real low;
++    real width;
++    real lead;
++    width = (core_period - 2.0 * EDGE_MARGIN_NS) / 3.0;
++    low = EDGE_MARGIN_NS + width * third;
++    for (int tries = 0; tries < 400; tries++) begin
++      real request;
++      @(posedge pclk);
++      request = $realtime + 2.0 * PCLK_PERIOD;
++      lead = next_core_rise(request) - request;
++      if (lead >= low && lead < low + width) return;
++    end
++    finish_bench($sformatf("no pclk edge in 400 puts the request %0.3f to %0.3f ns before a clk_core edge", low,
++                           low + width));
++  endtask
++
++  task automatic edge_write(input int number, input int moving, input int old_value, input int new_value);
++    int  misses_before;
++    real lead_seen;
++    real request_time;
++    longint take;
++    logic [31:0] status;
++    string judged;
++
++    u_scoreboard.clear_edge();
++    foreach (edge_sets[n]) u_scoreboard.edge_twin[edge_sets[n] + old_value] = edge_sets[n] + new_value;
++    u_scoreboard.edge_slot = moving;
++    u_scoreboard.edge_armed = 1'b1;
++    misses_before = u_l1.miss_count;
++
++    // crossing idle
++    wait_pclk(3);
++    apb_read(ADDR_STATUS, status, 1'b0);
++    if (status !== 32'd0) report($sformatf("edge write %0d: STATUS reads %08x before the write, expected 0", number, status));
++    wait_request_phase(number % 3);
++
++    for (int i = 0; i < EDGE_STREAM; i++) push_group(edge_sets[i % edge_sets.size()] + old_value, moving, 1'b0);
++    fork
++      write_descriptor(moving, {22'd0, twin_values[new_value]});
++      begin
++        @(posedge pclk);
++        if (!(apb_psel && !apb_penable && apb_pwrite))
++          report($sformatf("edge write %0d: no DESC setup phase ended at the chosen pclk edge", number));
++        @(posedge pclk);
++        request_time = $realtime;
++        take = u_scoreboard.edge_count + 3;
++        u_scoreboard.take_edge = take + edge_offset;
++        @(posedge clk_core);
++        lead_seen = $realtime - request_time;
++      end
++    join
++    expect_cycles(5, $sformatf("edge write %0d", number));
++    wait_idle(20000, "descriptor edge");
++    u_scoreboard.edge_armed = 1'b0;
++    foreach (edge_sets[n]) u_scoreboard.edge_twin[edge_sets[n] + old_value] = -1;
++
++    judged = "";
++    if (edge_offset != 0) judged = $sformatf(", judged from edge %0d", take + edge_offset);
++    $display("bench: edge write %0d: slot %0d %03x -> %03x, request edge at %0.3f ns, next clk_core edge %0.3f ns later, new table from core edge %0d%s",
++             number, moving, twin_values[old_value], twin_values[new_value], request_time, lead_seen, take, judged);
++    for (int side = 0; side < 2; side++) begin
++      string which;
++      which = side == 0 ? "last old" : "first new";
++      $display("bench:   %s edge %0d: %0d group accepted (%0d), %0d of %0d texels wrong under %03x", which,
++               u_scoreboard.take_edge - 1 + side, u_scoreboard.edge_accepted[side], u_scoreboard.edge_group[side],
++               u_scoreboard.edge_wrong[side], 8 * u_scoreboard.edge_delivered[side],
++               twin_values[side == 0 ? old_value : new_value]);
++    end
++    if (lead_seen < EDGE_MARGIN_NS || lead_seen > core_period - EDGE_MARGIN_NS)
++      report($sformatf("edge write %0d: clk_core edge %0.3f ns after the request edge, inside the margin", number, lead_seen));
++    for (int side = 0; side < 2; side++)
++      if (u_scoreboard.edge_accepted[side] != 1 || u_scoreboard.edge_delivered[side] != 1)
++        report($sformatf("edge write %0d: %0d groups of slot %0d accepted and %0d delivered at edge %0d, expected one",
++                         number, u_scoreboard.edge_accepted[side], moving, u_scoreboard.edge_delivered[side],
++                         u_scoreboard.take_edge - 1 + side));
++    if (u_l1.miss_count != misses_before)
++      report($sformatf("edge write %0d: %0d misses on resident blocks", number, u_l1.miss_count - misses_before));
++  endtask
++
++  // null over legal and legal over null in turn, across the three thirds of the clk_core period
++  task automatic desc_edge_writes(input int moving);
++    int old_value;
++    int wrong;
++    settings(0, 0, 4, 30, 1'b0, 0);
++    choose_edge_sets();
++    $display("bench: descriptor edge on slot %0d with %0d twin sets, %0d groups a write", moving, edge_sets.size(),
++             EDGE_STREAM);
++    old_value = value_index(slot_value[moving]);
++    if (old_value < 0) begin
++      write_descriptor(moving, {22'd0, twin_values[2]});
++      old_value = 2;
++    end
++
++    // every set resident under the slot's value
++    wait_idle(100000, "before the descriptor edge");
++    foreach (edge_sets[n]) push_group(edge_sets[n] + old_value, moving, 1'b0);
++    wait_idle(100000, "before the descriptor edge");
++
++    wrong = 0;
++    for (int number = 0; number < 8; number++) begin
++      int new_value;
++      new_value = value_index(rewrite_order[number]);
++      if (new_value == old_value) continue;
++      edge_write(number, moving, old_value, new_value);
++      wrong += u_scoreboard.edge_wrong[0] + u_scoreboard.edge_wrong[1];
++      old_value = new_value;
++    end
++    $display("bench: descriptor edge: %0d wrong texels in the groups at the edges", wrong);
++  endtask
++
 +  task automatic test_null();
 +    int misses_before;
 +    int moving;
@@ -700,6 +892,23 @@ diff -ruN a/tb/txd_top_tb.sv b/tb/txd_top_tb.sv
 +    wait_idle(100000, "null after a core reset");
 +    check_counters("end of null");
 +    null_summary();
++    if (edge_after_null) begin
++      step("descriptor edge");
++      desc_edge_writes(2);
++      check_counters("end of the descriptor edge");
++    end
++  endtask
++
++  task automatic test_desc_edge();
++    settings(1, 1, 1, 40, 1'b0, 1);
++    start_case("null", 1'b1);
++    sort_null_groups();
++    step("null groups on missing blocks");
++    push_phase(2);
++    wait_idle(100000, "edge first touch");
++    step("descriptor edge");
++    desc_edge_writes(2);
++    check_counters("end of desc_edge");
 +  endtask
 +
    initial begin
@@ -709,14 +918,17 @@ diff -ruN a/tb/txd_top_tb.sv b/tb/txd_top_tb.sv
 +    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 60;
 +    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases/";
 +    if (cases_dir.len() > 0 && cases_dir[cases_dir.len() - 1] != "/") cases_dir = {cases_dir, "/"};
++    if (!$value$plusargs("edge_offset=%d", edge_offset)) edge_offset = 0;
++    edge_after_null = $test$plusargs("desc_edge");
      rng = rng ^ (seed * 32'h0001_0003);
      if (rng == 0) rng = 32'h1;
      $display("bench: test %s seed %0d clk_core period %0.3f ns", test_name, seed, core_period);
-@@ -1617,6 +1913,7 @@
+@@ -1617,6 +2084,8 @@
        "reset_min": test_reset_min();
        "reset_sweep": test_reset_sweep();
        "lanes": test_lanes();
 +      "null": test_null();
++      "desc_edge": test_desc_edge();
        default: finish_bench($sformatf("unknown test %s", test_name));
      endcase
      wait_core(20);
