@@ -48,23 +48,23 @@ SPARE_CHECK_SETTINGS = CHECKS_DIR=$(SPARE_CHECKS_DIR) \
 	BOUNDARY_LANE_VIEWS=build/txd_lane_spare BOUNDARY_DIR=$(SPARE_CHECKS_DIR)/boundary
 
 spare-own-checks:
-	$(MAKE) spare-check-final spare-vt-mix spare-check
-	$(MAKE) $(SPARE_CHECK_SETTINGS) four-state scan-shift-lane scan-shift-top flat-timing
+	$(MAKE) spare-check-final spare-vt-mix spare-check spare-simulations
+	$(MAKE) $(SPARE_CHECK_SETTINGS) flat-timing
 
 spare-vt-mix:
 	python3 scripts/vt_mix.py build/txd_lane_spare/6_final.def build/txd_lane_spare/reports/vt_mix.txt
 	python3 scripts/vt_mix.py build/txd_top_spare/6_final.def build/txd_top_spare/reports/vt_mix.txt
 
 # clusters, spread, hot spots and capacity on each final layout
-SPARE_LANE_LEFS = $(addprefix build/kit/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram7_64x256.lef)
-SPARE_TOP_LEFS = $(addprefix build/kit/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+SPARE_CHECK_LANE_LEFS = $(addprefix build/kit/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram7_64x256.lef)
+SPARE_CHECK_TOP_LEFS = $(addprefix build/kit/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	fakeram_256x128.lef fakeram7_64x28.lef) build/txd_lane_spare/txd_lane.lef
 spare-check:
 	python3 scripts/analysis/spare_check.py --level lane --def build/txd_lane_spare/6_final.def \
-	    $(addprefix --lef ,$(SPARE_LANE_LEFS)) --hotspots eco/spare_hotspots.txt \
+	    $(addprefix --lef ,$(SPARE_CHECK_LANE_LEFS)) --hotspots eco/spare_hotspots.txt \
 	    --report build/txd_lane_spare/reports/spare_check.txt
 	python3 scripts/analysis/spare_check.py --level top --def build/txd_top_spare/6_final.def \
-	    $(addprefix --lef ,$(SPARE_TOP_LEFS)) --hotspots eco/spare_hotspots.txt \
+	    $(addprefix --lef ,$(SPARE_CHECK_TOP_LEFS)) --hotspots eco/spare_hotspots.txt \
 	    --report build/txd_top_spare/reports/spare_check.txt
 
 spare-boundary-timing:
@@ -83,3 +83,8 @@ spare-signoff-dir:
 
 spare-analyses: spare-signoff-dir
 	$(MAKE) $(SPARE_ANALYSIS_SETTINGS) analyses hold-margin inventory clock-skew
+
+# the simulations among the own checks, which need no sign-off run
+.PHONY: spare-simulations
+spare-simulations:
+	$(MAKE) $(SPARE_CHECK_SETTINGS) four-state scan-shift-lane scan-shift-top

@@ -6,22 +6,23 @@ import time
 from collections import Counter, defaultdict
 from pathlib import Path
 
-KINDS = ("logic", "repair", "hold", "clock", "tap", "fill", "block", "sram")
+KINDS = ("logic", "repair", "hold", "clock", "spare", "tap", "fill", "block", "sram")
 KIND_TITLES = {
-    "logic": "logic", "repair": "repair buffers", "hold": "hold buffers", "clock": "clock tree",
+    "logic": "logic", "repair": "repair buffers", "hold": "hold buffers", "clock": "clock tree", "spare": "spare cells",
     "tap": "taps and edge cells", "fill": "fill", "block": "hardened blocks", "sram": "SRAM macros",
 }
 
 # names the layout steps give to the cells they insert, tried in this order on names without hierarchy
 NAME_RULES = (
-    ("fill", re.compile(r"(ECO_)?(FILLER|DECAP)(_|\d)")),
+    ("fill", re.compile(r"(ECO_|SPARE_)?(FILLER|DECAP)(_|\d)")),
+    ("spare", re.compile(r"spare_\d+_[a-z0-9]+_\d+$")),
     ("tap", re.compile(r"(TAP|PHY_EDGE)_")),
     ("hold", re.compile(r"hold\d+$")),
     ("clock", re.compile(r"(clkbuf|clkload|clkinv|cts|delaybuf)(_|\d)")),
     ("repair", re.compile(r"(rebuffer|split|input|output|load_slew|wire|max_cap|max_length|fanout|clone)\d+$")),
 )
 PHYSICAL_CLASSES = {"SPACER": "fill", "WELLTAP": "tap", "ENDCAP": "tap"}
-CELL_KINDS = ("logic", "repair", "hold", "clock")
+CELL_KINDS = ("logic", "repair", "hold", "clock", "spare")
 
 VT = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
