@@ -13,10 +13,21 @@ export PLATFORM_DIR = $(KIT_DIR)/asap7
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 2
-# Release 1.3 takes the ECO's folders: the ECO lane, and the unedited top with the ECO lane's views and GDS.
-# The top's database and netlist are release 1.2.1's, copied.
-HANDOFF_RELEASE ?= 1.3
-ifeq ($(HANDOFF_RELEASE),1.3)
+# Release 1.4 takes the spare folders, with the spare lane's views and GDS at the top. Release 1.3 takes the
+# ECO's folders: the ECO lane, and the unedited top with the ECO lane's views and GDS. Its top's database and
+# netlist are release 1.2.1's, copied.
+HANDOFF_RELEASE ?= 1.4
+ifeq ($(HANDOFF_RELEASE),1.4)
+FINAL = build/$(DESIGN_NAME)_spare
+SIGNOFF_RUN = build/signoff/$(DESIGN_NAME)_spare
+ADDITIONAL_LEFS := $(subst build/txd_lane/,build/txd_lane_spare/,$(ADDITIONAL_LEFS))
+ADDITIONAL_LIBS := $(subst build/txd_lane/,build/txd_lane_spare/,$(ADDITIONAL_LIBS))
+ADDITIONAL_GDS := $(subst build/txd_lane/,build/txd_lane_spare/,$(ADDITIONAL_GDS))
+RUN_FINISH = $(if $(filter lane,$(LEVEL)),make spare-lane,make spare-top)
+RUN_ABSTRACT = make spare-abstract-lane
+RUN_SIGNOFF = signoff $(DESIGN_NAME)_spare
+RELEASE_DATABASE = 1.4
+else ifeq ($(HANDOFF_RELEASE),1.3)
 FINAL = build/$(DESIGN_NAME)_eco
 SIGNOFF_RUN = build/signoff/$(DESIGN_NAME)_eco
 ADDITIONAL_LEFS := $(subst build/txd_lane/,build/txd_lane_eco/,$(ADDITIONAL_LEFS))
@@ -34,7 +45,7 @@ RUN_ABSTRACT = make abstract-$(LEVEL)
 RUN_SIGNOFF = signoff $(DESIGN_NAME)
 RELEASE_DATABASE = 1.2.1
 else
-$(error handoff: no release $(HANDOFF_RELEASE); 1.3 and 1.2.1 are known)
+$(error handoff: no release $(HANDOFF_RELEASE); 1.4, 1.3 and 1.2.1 are known)
 endif
 VIEWS = $(HANDOFF_DIR)/$(DESIGN_NAME)
 WORK = $(HANDOFF_DIR)/work/$(DESIGN_NAME)
@@ -129,6 +140,13 @@ endif
 	python3 scripts/handoff/tables.py power --report $(SIGNOFF_RUN)/report.json --rails $(STEM)_power.tsv \
 	    $(if $(filter top,$(LEVEL)),--config signoff/$(DESIGN_NAME).toml --feed $(STEM)_power_feed.tsv)
 	@$(foreach file,$(STEM)_power.tsv $(if $(filter top,$(LEVEL)),$(STEM)_power_feed.tsv),$(call record,$(file),$(RUN_SIGNOFF)))
+
+# the spare cells, with the leaf clock nets nearest each spare flop
+ifeq ($(HANDOFF_RELEASE),1.4)
+	$(MAKE) --no-print-directory -f scripts/handoff/spare.mk LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_THREADS=$(HANDOFF_THREADS) SPARE_LIST_DIR=$(VIEWS)
+	@$(call record,$(STEM)_spare_cells.txt,make handoff)
+endif
 
 # signed-off limits and the Vt mix
 	cp signoff/$(DESIGN_NAME).limits.toml $(STEM).limits.toml

@@ -14,7 +14,7 @@ HEADER = [
     "# header; sha256-undated zeroes the library and structure dates of a GDS",
     "# parasitics: LEVEL.spef is sign-off's one extraction of the level; the kit has one set of RC rules, so",
     "# the slow, typical and fast corners all read this file, with their own Liberty",
-    "# release: the release that the view belongs to; release 1.3 leaves the top's database and netlist as 1.2.1",
+    "# release: the release that the view belongs to",
 ]
 UNSTAMPED = {".v", ".lef", ".lib", ".sdc", ".spef"}
 STAMP = re.compile(rb"generated-by:|^\*DATE ")
