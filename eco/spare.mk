@@ -88,3 +88,8 @@ spare-analyses: spare-signoff-dir
 .PHONY: spare-simulations
 spare-simulations:
 	$(MAKE) $(SPARE_CHECK_SETTINGS) four-state scan-shift-lane scan-shift-top
+
+# the own checks on a faulted copy of the spare lane, where each must fail
+.PHONY: spare-checks-bad
+spare-checks-bad:
+	$(SPARE_MAKE) LEVEL=lane checks-bad

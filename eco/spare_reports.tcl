@@ -5,10 +5,14 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/spare_extracted.spef
-read_spef $::env(RESULTS_DIR)/spare_extracted.spef
-read_sdc $::env(SDC_FILE)
+# The faulted copy of checks-bad has a pin moved without its wiring, which extraction refuses, so it is timed
+# without parasitics.
+if {![info exists ::env(SPARE_NO_EXTRACTION)]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(RESULTS_DIR)/spare_extracted.spef
+    read_spef $::env(RESULTS_DIR)/spare_extracted.spef
+    read_sdc $::env(SDC_FILE)
+}
 
 set stage 6_final
 source flow/common/report_stage.tcl

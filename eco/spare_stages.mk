@@ -135,3 +135,25 @@ endif
 DRC_LANE_OUT = build/txd_lane_spare
 drc: $(REPORTS_DIR)/6_drc_summary.txt
 include flow/common/drc.mk
+
+# The own checks on a copy of the spare layout with spare_1_sdfh_1's clock on a working flop's leaf net:
+# the flow checks, the floorplan check and scan shift must each fail on it.
+BAD = build/checks-spare-bad/$(DESIGN_NAME)
+.PHONY: checks-bad
+checks-bad:
+	rm -rf $(BAD)
+	mkdir -p $(BAD)/reports
+	SPARE_START=$(OUT)/6_final.def SPARE_OUT=$(BAD)/6_final SPARE_FAULT=spare_1_sdfh_1/CLK \
+	    $(pnr_command) -log $(BAD)/fault.log eco/spare_fault.tcl > /dev/null || { tail -20 $(BAD)/fault.log; exit 1; }
+	@grep '^fault: ' $(BAD)/fault.log
+	@if SPARE_NO_EXTRACTION=1 RESULTS_DIR=$(BAD) REPORTS_DIR=$(BAD)/reports $(pnr_command) -log $(BAD)/flow_checks.log eco/spare_reports.tcl \
+	    > /dev/null 2>&1; then echo "checks-bad: the flow checks passed the faulted copy"; exit 1; fi
+	@grep -E '^flow checks: ' $(BAD)/flow_checks.log; grep -E '^Error' $(BAD)/flow_checks.log
+	@if CHECK_LEVEL=$(LEVEL) CHECK_STAGE=final CHECK_DEF=$(BAD)/6_final.def openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(BAD)/check_floorplan.log 2>&1; then echo "checks-bad: the floorplan check passed the faulted copy"; exit 1; fi
+	@grep -E '^FAIL' $(BAD)/check_floorplan.log
+	@if python3 scripts/scan_shift.py --netlist $(BAD)/6_final.v --chains build/$(DESIGN_NAME)/reports/scan_chains.txt \
+	    --harness $(BAD)/scan_shift_tb.sv --summary $(BAD)/chains.txt > $(BAD)/scan_shift.log 2>&1; then \
+	    echo "checks-bad: scan shift passed the faulted copy"; exit 1; fi
+	@cat $(BAD)/scan_shift.log
+	@echo "checks-bad: all three own checks fail on the faulted copy"
