@@ -27,6 +27,20 @@ txd_lane_eco,setup_slack_ns,0.060216
 txd_lane_eco,synth_cells,28704
 txd_lane_eco,timed_endpoints,30896
 txd_lane_eco,wire_length_um,381598
+txd_lane_spare,bench_resident_latency_cycles,14
+txd_lane_spare,bench_texels_per_cycle,8
+txd_lane_spare,cell_area_um2,5291.91
+txd_lane_spare,core_area_um2,19491.1
+txd_lane_spare,die_area_um2,20127.7
+txd_lane_spare,excepted_endpoints,0
+txd_lane_spare,exceptions,4
+txd_lane_spare,hold_slack_ns,0.009801
+txd_lane_spare,period_ns,1.176
+txd_lane_spare,power_mw,37.5715
+txd_lane_spare,setup_slack_ns,0.060211
+txd_lane_spare,synth_cells,28704
+txd_lane_spare,timed_endpoints,30896
+txd_lane_spare,wire_length_um,381851
 txd_top,bench_resident_latency_cycles,14
 txd_top,bench_texels_per_cycle,8
 txd_top,cell_area_um2,5970.85
@@ -57,3 +71,18 @@ txd_top_eco,setup_slack_ns,0.043615
 txd_top_eco,synth_cells,23968
 txd_top_eco,timed_endpoints,35602
 txd_top_eco,wire_length_um,479592
+txd_top_spare,bench_resident_latency_cycles,14
+txd_top_spare,bench_texels_per_cycle,8
+txd_top_spare,cell_area_um2,6040.35
+txd_top_spare,core_area_um2,119960
+txd_top_spare,die_area_um2,121474
+txd_top_spare,excepted_endpoints,860
+txd_top_spare,exceptions,48
+txd_top_spare,hold_slack_ns,0.007403
+txd_top_spare,max_delays_ns,1.176
+txd_top_spare,period_ns,1.176
+txd_top_spare,power_mw,198.926
+txd_top_spare,setup_slack_ns,0.043606
+txd_top_spare,synth_cells,23968
+txd_top_spare,timed_endpoints,35602
+txd_top_spare,wire_length_um,479973
