@@ -20,13 +20,13 @@ spare-check-final-top:
 	$(MAKE) --no-print-directory -f eco/stages.mk LEVEL=top OUT=$(SPARE_TOP_OUT) ADDITIONAL_LEFS="$(SPARE_TOP_LEFS)" \
 	    check-final
 
-SPARE_CHECK_SETTINGS = CHECKS_DIR=$(SPARE_CHECKS_DIR) SCAN_LANE_NETLIST=$(SPARE_LANE_OUT)/6_final.v \
+SPARE_SCAN_SETTINGS = CHECKS_DIR=$(SPARE_CHECKS_DIR) SCAN_LANE_NETLIST=$(SPARE_LANE_OUT)/6_final.v \
 	SCAN_TOP_NETLIST=$(SPARE_TOP_OUT)/6_final.v
 
 spare-scan-shift: spare-scan-shift-lane spare-scan-shift-top
 
 spare-scan-shift-lane:
-	$(MAKE) --no-print-directory $(SPARE_CHECK_SETTINGS) scan-shift-lane
+	$(MAKE) --no-print-directory $(SPARE_SCAN_SETTINGS) scan-shift-lane
 
 spare-scan-shift-top:
-	$(MAKE) --no-print-directory $(SPARE_CHECK_SETTINGS) scan-shift-top
+	$(MAKE) --no-print-directory $(SPARE_SCAN_SETTINGS) scan-shift-top
