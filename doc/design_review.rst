@@ -620,6 +620,105 @@ Rerouted nets whose fanout grows, such as the stage-10 NAND that reaches 24
 gates, can break the antenna rule again, so antennas are checked and repaired
 ahead of the fill.
 
+Review of the release 1.4 spare cells
+-------------------------------------
+
+Release 1.4 adds spare-cell clusters to the release 1.3 layouts. Its plan was
+reviewed twice in the same way, by working cases through operation, mode
+changes and budgets. The findings overlap, and each row names a fault that
+either review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-41
+     - The frozen check's clock-tree item counts every cell with a clock pin
+       as a tree sink, whatever drives it, so each tied spare flop fails it.
+     - serious
+     - The spare configurations list the spare flops under ``except`` by
+       patterns that name exactly them (``spare_*_sdfh_*``, and at the top
+       ``spare_*_dffasr_*``), with the reason. An entry that matches nothing
+       fails.
+     - The frozen check of both spare configurations: clock-tree changes
+       equal to the spare flop count, nothing else.
+   * - DR-42
+     - The chain check, scan shift and the flow's unclocked and
+       unconstrained checks fail on every tied spare flop, since the Test
+       section put every flop but the synchronizers on a chain.
+     - serious
+     - The Test section leaves unused spare flops off the chains. The checks
+       let off exactly the ``spare_*`` flops whose clock, D, SI and SE are on
+       tie nets of the right level, print the count and fail if it differs
+       from the cluster count or a spare flop is tied only in part.
+     - The own checks on both spare layouts, and once on a copy with one
+       spare flop's clock on a leaf clock net, which fails all three.
+   * - DR-43
+     - A 20 um reach in the lane's narrow regions needs about 24 clusters
+       before any hot spot, and at about 1.55 um2 a cluster 28 to 40 clusters
+       take the lane past the 53.0% that one point allows.
+     - serious
+     - The lane's reach is 25 um. Hot-spot clusters replace grid points
+       instead of adding to them. Spare and tie cells take at most 50 um2 a
+       lane.
+     - The own floorplan check's utilization on the spare lane, and the spare
+       check's area and distance figures.
+   * - DR-44
+     - A fix that clocks a spare flop from the nearest leaf net can land on
+       another stage's clock gate or a store macro's leaf, and a cluster with
+       no delay cell can't mend the hold of a cross-leaf link in metal.
+     - serious
+     - Each cluster holds two hold delay cells. A fix takes the clock of the
+       register group it exchanges data with and joins a chain between two
+       flops of that leaf. The spare list gives each spare flop's nearest
+       leaf nets with their arrival at SS and FF.
+     - The spare list in the hand-off views, and the spare check's delay-cell
+       count per cluster.
+   * - DR-45
+     - A cluster gives about three AND functions, so the two clusters nearest
+       a stage-10 group can't serve a fix of one 8-bit channel.
+     - serious
+     - The two clusters nearest each pipe's stage-10 registers carry three
+       ``AND2x2`` each, which with their ``AO22`` gives eight AND-capable
+       gates and four delay cells.
+     - The spare check's capacity at each stage-10 group.
+   * - DR-46
+     - The router moves neighbouring nets and clock trunks when it routes new
+       nets, and with no repair allowed nothing could mend a slack lost that
+       way.
+     - serious
+     - Tie cells stand in the middle of their clusters. The tie nets are
+       routed in a session in which every other net's wiring is held as
+       special wiring, and their wiring is spliced back. The nets of start
+       and result are compared, and the boundary check stays among the
+       targets.
+     - The frozen figure ``nets_rerouted`` against the tie-net count, the
+       net comparison of the spare stage (no other net changed), and the
+       boundary check of the spare lane's views.
+   * - DR-47
+     - Names of the form ``spare_<cluster>_<function>`` repeat within a
+       cluster, which the database refuses.
+     - minor
+     - Names carry an index, ``spare_<cluster>_<function>_<index>``.
+     - The spare list, one row per instance.
+   * - DR-48
+     - A crossing fix at the APB hot spot can't use a scan flop, since the
+       synchronizers have an asynchronous clear.
+     - minor
+     - The clusters nearest the APB crossings hold a flop of the
+       synchronizers' kind, its clear tied inactive.
+     - The spare list and the spare check's flop kinds at the APB crossings.
+
+The power margin of 0.08 mW a lane was judged ample for the tied cells'
+leakage, and sign-off's other checks were expected to treat tied flops as
+idle. The first sign-off runs of both spare configurations show whether that
+holds.
+
 Mutation check
 --------------
 

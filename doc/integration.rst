@@ -556,6 +556,49 @@ from the release run, and its targets in the specification's section Release
    * - Top netlist, DEF and pins
      - Release 1.2.1's, unchanged
 
+Release 1.4
+-----------
+
+Release 1.4 adds spare-cell clusters to the release 1.3 layouts of both levels
+and changes nothing that the chip sees. Its base layers are the ones to
+freeze: a later fix is made in metal and vias only, with the spare cells that
+are already placed. The ports, pins, budgets, floorplan, power grid, clock
+trees and scan chains are those of release 1.3, and the spare cells' inputs
+are tied, their outputs open.
+
+Each level's spare list is a hand-off view. It gives each spare cell's
+cluster, instance, cell and place, and for each spare flop the nearest leaf
+clock nets of each clock with their arrival at SS and FF.
+
+A fix that uses a spare flop follows these rules.
+
+- Its clock comes from the clock-gate output (leaf net) of the register group
+  with which the new flop exchanges data, never from a store macro's leaf and
+  never from another pipeline stage's gate, whose enable differs.
+- It joins a chain between two flops of that same leaf, where hold is met
+  unaided, and the chain's length in the scan view changes by one.
+- The register skew inside a lane is 55 ps at SS and 42 ps at FF against a
+  hold slack of about 10 ps, so a new path may need the cluster's delay cells
+  (``HB1xp67``) for hold.
+- A crossing fix uses the asynchronous flop of the clusters at the APB
+  crossings, since a scan flop has no clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.4
+   * - Lane LEF
+     - Written again from the spare lane (``build/txd_lane_spare``), with the
+       outline, pins and obstructions of release 1.3
+   * - Lane Liberty
+     - Written from the spare lane on its own sign-off parasitics
+   * - GDS, netlist and DEF of both levels
+     - The spare layouts' (``build/txd_lane_spare``, ``build/txd_top_spare``)
+   * - Spare list
+     - One per level
+
 Known limitations
 -----------------
 

@@ -499,7 +499,8 @@ reset's effect at the ports.
 Test
 ----
 
-Every flop but those of the synchronizers is on a scan chain. Scan flops are
+Every flop but those of the synchronizers and the unused spare flops of
+release 1.4 is on a scan chain (section Release 1.4). Scan flops are
 SDFH cells of the same threshold voltage, swapped in after the floorplan and
 stitched by location after the first global placement. Chains stay within one
 clock domain, so no lockup latch is needed, and no chain ends on a
@@ -785,6 +786,21 @@ bench takes its case folder from its ``+cases`` argument, so that it reads the
 patched copy's cases, and prints the number of null texels that it checked in
 each texel pipe.
 
+The test patch also holds a directed test of the edge at which a DESC write
+takes effect (``+test=desc_edge``, and ``+desc_edge`` after the null run). A
+write is taken by the core at the third ``clk_core`` edge after its request
+rises, and a group accepted at that edge or later uses the new table
+(Interface, "APB registers"). The bench finds that edge from the documented
+write timing alone: STATUS reads 0 before each write, the write completes in
+five access cycles, and the request is launched at least 0.15 ns from any
+``clk_core`` edge. Groups naming the slot are accepted in every cycle around
+the edge, at least one in the last cycle before it and one in the first after
+it, and every texel is checked against the old or the new descriptor, for
+eight writes that put a null descriptor over a valid one and back. The
+release 1.4 configurations run it with their second null run, and ``make
+desc-edge-eco`` and ``make desc-edge-spare`` run it on the release 1.3 and 1.4
+netlists.
+
 Sign-off
 --------
 
@@ -993,3 +1009,262 @@ made by ``drc-reuse-top`` with the ECO lane's sealed run.
      - Whole-die DRC
      - By ``drc-reuse-top`` with the ECO lane's sealed run, no marker outside
        the stock rules
+
+Release 1.4
+-----------
+
+Release 1.3 is signed off. Each change of function so far has needed new
+cells and so new base masks. Release 1.4 adds spare cells to the release 1.3
+layouts of both levels, so that a fix found after the base layers are frozen
+can be made in metal and vias only. The function, RTL, testbench and limits
+stay those of release 1.3, and no timed path changes. The first metal-only
+change is a later release.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Spare cells stand in clusters. Each cluster holds the cells below, all RVT,
+with its tie cells stacked at its centre. Instances are named
+``spare_<cluster>_<function>_<index>`` (for example ``spare_12_nand2_1``), so
+that the checks, the frozen exceptions and a later ECO find each one by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Function
+     - Cell
+     - Count
+     - Reason
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - Inversion, and with the AO22 a 2:1 mux
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - General two-input logic
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - Select and enable terms in one gate
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - AND with a pair tied low, or a mux
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - Parity and compare bits
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - Repeating a rerouted net
+   * - ``hold``
+     - ``HB1xp67``
+     - 2
+     - The flow's hold cell, for the hold of a new flop or a shortened path
+   * - ``sdfh``
+     - ``SDFHx1``
+     - 1
+     - A scan flop of the design's kind
+   * - ``and2``
+     - ``AND2x2``
+     - 3, stage-10 clusters only
+     - Capacity for a datapath fix of one 8-bit channel at stage 10
+   * - ``dffasr``
+     - ``DFFASRHQNx1``
+     - 1, APB crossing clusters only
+     - A flop of the synchronizers' kind, since a crossing fix can't use a
+       flop without an asynchronous clear
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - Tie every spare input
+
+Each gate is at the smallest drive of its function that the flow uses on the
+1.3 layouts. ``HB1xp67`` is the only delay cell that hold repair uses, and
+``SDFHx1`` is the scan flop of most registers. TIEHI ties the inputs of the
+NAND2, AOI22, AO22 and AND2 gates and the asynchronous flop's ``SETN`` and
+``RESETN`` (inactive), TIELO every other input, the flops' clock, D, SI and
+SE included, so that each tie cell carries about half of its cluster's
+inputs. Outputs stay open. Spare gates and tie cells are ``dont_touch``. The
+spare flops are not, because a ``dont_touch`` flop stops the tree builder if
+a later change rebuilds a clock tree. A spare flop with its clock tied low
+loads no clock tree and stays off the scan chains until a fix uses it.
+
+A regular cluster is 115 sites of cells (1.677 um2). A stage-10 cluster adds
+0.262 um2 and an APB crossing cluster 0.379 um2. The spare and tie cells of a
+lane may take at most 50 um2, which keeps the lane's utilization under
+52.95%, and this is checked before the layout is written.
+
+Spread and hot spots
+~~~~~~~~~~~~~~~~~~~~
+
+Every placed standard cell (fill, taps and ties aside) lies within 25 um
+(lane) or 30 um (top) of a cluster's centre, in Manhattan distance. A
+cluster's centre is the centre of its cells' bounding box. The places where a
+fix is most likely are hot spots, each with a cluster within 15 um. A hot
+spot's place is the centroid of its registers, which ``eco/spare_hotspots.txt``
+names by pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Level
+     - Hot spot
+     - Registers
+   * - Lane
+     - Stage 9 and stage 10 of each pipe
+     - The interpolation's stage-9 and stage-10 registers with the tag's
+   * - Lane
+     - Stage-5 tag of each pipe
+     - The stage-5 tag registers
+   * - Top
+     - APB descriptors, control, counters
+     - The descriptor registers, the APB slave and run-state registers, the
+       core counters and their snapshot
+   * - Top
+     - Descriptor, counter and invalidation crossings
+     - Each crossing's request, acknowledge and pending registers and their
+       synchronizers
+   * - Top
+     - Dispatch, collect control
+     - The dispatch registers, and the collect buffer's head, clear, valid
+       and release registers
+
+The two clusters nearest each pipe's stage-10 registers together give at
+least eight AND-capable two-input gates (``AND2``, and the ``AO22`` with a
+pair tied low) and four delay cells. The cluster nearest each APB crossing
+holds the asynchronous flop.
+
+The lane's logic lies in the two 24 um channels between the store columns,
+the 8.4 um of rows along the south edge and the 42 by 103 um east region. At
+25 um a cluster in a channel covers 26 um of its length, so the channels take
+about four each, the east region two columns of about four, and the south
+rows a few more, about 22 in all. The six lane hot spots lie in the
+south-east, and three clusters serve them: one pipe 0's stage 9, stage 10 and
+stage-5 tag, one pipe 1's stage 9 and 10, and one pipe 1's stage-5 tag. With
+them the lane has 23 clusters. The top's
+cells lie in the 94 um spine and the channel between the lower lanes. The
+tag column, the data macros with their halos and the monitor keep-out cut the
+spine into pieces whose cells a cluster can reach only from one side, and the
+rows of about 3 um above and below the data macros need clusters of their
+own, so the top takes 41 clusters where an open strip of that size would take
+about 30.
+
+The clusters are placed by ``eco/spare_plan.py`` on the free sites of the 1.3
+layout, fill counted as free. Hot spots come first, one cluster serving
+several where a place lies within reach of all of them. The other clusters
+come from a lattice of diamonds that tile the plane, tried at several
+offsets, snapped to places with free sites, pruned where other clusters
+already reach their cells and grown where snapping left cells out. A
+cluster's ties go to the free place nearest its planned centre, and its other
+cells into the free runs nearest them, abutted where the runs allow. The 1.3
+layouts are filled in gaps mostly under 2 um long. Two adjacent rows with 3 um
+free at the same place occur about ten times in the whole lane, so a cluster
+spreads over several rows (typically 2.3 by 2.2 um) rather than the one or two
+rows first intended, with its ties still in the middle. Cells with shapes of
+their own on M2 (``SDFHx1``, ``XOR2x1``, ``DFFASRHQNx1``) go only where those
+shapes keep a spacing from other nets' M2 wiring, and the others where that
+wiring covers at most 30% of their area.
+
+Layout
+~~~~~~
+
+The spare steps build in ``build/txd_lane_spare`` and ``build/txd_top_spare``
+from copies of the release 1.3 final databases (``eco/spare_stages.mk``).
+
+#. The start's fill is recorded and removed, and the clusters are placed and
+   tied on the planned sites. Every start cell stays where it is.
+#. The tie nets are routed in a session from the placed DEF, in which every
+   other net's wiring is held as special wiring, since the router otherwise
+   moves neighbours and clock trunks to make room. Where the held wiring
+   shuts a spare pin in, or the tie wiring meets held wiring, those cells take
+   other free sites in another round.
+#. The tie nets' wiring is spliced into the placed DEF, which keeps every
+   other net's wiring as it was, and the result is read into a new database.
+#. Antennas are checked, the start's fill goes back wherever no spare cell
+   stands, and new fill goes into the gaps left.
+#. The DEFs of start and result are compared net by net. Only tie nets may
+   be new, and no other net may change.
+
+No hold or setup repair runs. The lane's outline, pins, LEF, power grid and
+clock tree stay as they are, and its timing views are written from its own
+sign-off parasitics. The top takes the spare lane and gets its own clusters
+in the same way.
+
+Checks and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The Test section's chain rule leaves unused spare flops off the chains. The
+floorplan check, scan shift and the flow's unclocked and unconstrained checks
+let off exactly the ``spare_*`` flops whose clock, D, SI and SE are on tie
+nets of the right level (and, for the asynchronous flops, ``SETN`` and
+``RESETN`` high), print how many, and fail if the number of tied spare scan
+flops differs from the number of clusters or a spare flop is tied only in
+part. The spare check (``make spare-check``) reports the clusters, the spare
+cells by function, their area, the utilization with them, the largest and
+95th-percentile distance from a standard cell to its nearest cluster, the
+distance at each hot spot and the capacity at each stage-10 group.
+
+``signoff/txd_lane_spare.toml`` and ``signoff/txd_top_spare.toml`` include
+their level's locked limits unchanged, run the release 1.3 bench on its case
+folder and prove the final netlist against the release 1.3 RTL. Their
+``[frozen]`` tables start at the release 1.3 final DEFs and keep ports, pins,
+pin order, outline, clock tree and placement. The clock-tree item counts every
+cell with a clock pin, so the spare flops are listed under ``except`` by
+patterns that name exactly them.
+
+.. list-table:: Release 1.4 targets
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Level
+     - Item
+     - Target
+   * - Both
+     - Sign-off
+     - SIGNOFF PASS with ``frozen``, ``equiv`` and ``rtl``
+   * - Both
+     - Cells added
+     - Spare and tie cells only
+   * - Both
+     - Cells removed, resized or moved, fill aside
+     - 0
+   * - Both
+     - Nets rerouted
+     - Tie nets only, no clock net
+   * - Lane
+     - Setup and hold slack at sign-off
+     - At least +58.2 and +7.8 ps (release 1.3 less 2 ps)
+   * - Top
+     - Setup and hold slack at sign-off
+     - At least +41.6 and +5.4 ps, and flat timing at least +28.7 ps setup at
+       SS and +5.4 ps hold at FF
+   * - Lane
+     - Every lane pin of the spare lane's views against flat timing
+     - Within 5 ps
+   * - Both
+     - Power at the workload
+     - Not above 37.65 mW (lane) and 199.51 mW (top)
+   * - Lane
+     - Utilization, spare and tie cells counted
+     - Within 1 point of 52%, and at most 50 um2 of spare and tie cells
+   * - Lane
+     - Spread, hot spots, capacity
+     - 25 um, 15 um, eight AND-capable gates and four delay cells at each
+       stage-10 group
+   * - Top
+     - Spread, hot spots
+     - 30 um, 15 um, an asynchronous flop at each APB crossing
+   * - Both
+     - IR drop, DRC (sampled and whole die), LVS
+     - As locked, and no whole-die marker outside the stock rules; the top's
+       by ``drc-reuse`` with the spare lane's sealed run
+
+``make signoff`` builds and signs off releases 1.2.1 and 1.3 as before, sums
+their final files and stamps, builds and signs off release 1.4 with its own
+checks, and shows the sums unchanged. ``make signoff-1.2.1`` and
+``make signoff-1.3`` sign off the earlier releases alone.

@@ -45,7 +45,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 
 layout: $(OUT)/6_final.odb
 reports: $(REPORTS_DIR)/6_final_timing_summary.txt
-finish: $(OUT)/6_final.gds
+finish: $(OUT)/6_final.gds $(REPORTS_DIR)/6_final_timing_summary.txt
 
 # The spare cells are planned on the start's free sites, placed and tied on a copy of its final database,
 # the tie nets routed in a session from its DEF that holds every other wire, their wiring spliced back, and
@@ -100,8 +100,9 @@ $(REPORTS_DIR)/6_final_timing_summary.txt: $(OUT)/stamps/reports.sum
 	@grep -E '^flow checks' $(OUT)/6_final_reports.log
 	@cat $@
 
-# the final DEF streamed with the cells' and blocks' layouts, as the released finish stage does
-$(OUT)/6_final.gds: $(OUT)/6_final.odb $(REPORTS_DIR)/6_final_timing_summary.txt
+# the final DEF streamed with the cells' and blocks' layouts, as the released finish stage does; the reports
+# are no prerequisite, so that a change to them streams no new GDS under a sign-off that judged the old one
+$(OUT)/6_final.gds: $(OUT)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(OUT)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(OUT)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/6_final.def \

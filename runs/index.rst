@@ -327,11 +327,29 @@ Runs
      - 
      - ECO top whole die: 0 outside the stock rules (1,183,835), the ECO lane's sealed run reused
      - every marker changed from release 1.2.1's run lies in a lane copy (``make eco-drc-diff``)
+   * - Release 1.4, spare lane (``eco/spare_stages.mk``), recorded sign-off (``signoff run --record``)
+     - lane
+     - sign-off
+     - +60.2
+     - 0
+     - +9.8
+     - 0 (only the 46 tie nets routed)
+     - sampled 0; whole die 0 outside the stock rules (74,883)
+     - 23 clusters, 374 cells, 52.8%
+   * - Release 1.4, spare top with the spare lane, recorded sign-off
+     - top
+     - sign-off
+     - +43.6
+     - 0
+     - +7.4
+     - 0 (only the 82 tie nets routed)
+     - sampled 0
+     - 41 clusters, 658 cells; flat SS setup +26.7 ps, under the 1.4 target of +28.7
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``. Run records of release 1.2: ``outline-1.2.rst``, ``drc-reuse.rst`` and
 ``release-1.2.rst``; of release 1.2.1: ``release-1.2.1.rst`` and the section "Release 1.2 layouts and the
-port buffers" of ``boundary-timing.rst``; of release 1.3: ``eco-1.3.rst``.
+port buffers" of ``boundary-timing.rst``; of release 1.3: ``eco-1.3.rst``; of release 1.4: ``spare-1.4.rst``.
 
 RTL freeze is declared at commit 3b1de3b, the last change to ``rtl/``, after both levels were routed and run
 through sign-off; later RTL changes need a reason from a report, a review or a failing test. Release 1.3 leaves

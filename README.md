@@ -16,107 +16,148 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-Release 1.3 (commit 6bfbdb3) adds one rule of the function: a descriptor whose BX, BY and BZ are all 0 is a
-null descriptor, and every texel of a group that names it is `32'h00000000`. It is made as an ECO on the
-signed-off release 1.2.1 databases. `eco/` holds the RTL and test patches and the ECO scripts, and
-`build/txd_lane_eco` gets a copy of the released lane with 60 new cells and 13 hold buffers. The top is
-release 1.2.1's (netlist, DEF and pins), its GDS streamed again with the ECO lane.
+Release 1.4 adds spare-cell clusters to the release 1.3 layouts of both levels, so that a fix found after the
+base layers are frozen can be made in metal and vias only. The function, RTL, testbench and locked limits are
+release 1.3's. `eco/spare_stages.mk` builds `build/txd_lane_spare` (23 clusters, 374 spare and tie cells) and
+`build/txd_top_spare` (41 clusters, 658 cells) from copies of the 1.3 final databases; no start cell moved, only
+the tie nets were routed, with every other wire held, and no repair ran.
 
-In the release 1.3 run, from a new clone of 6bfbdb3 beside the locked limits, all four configurations gave SIGNOFF PASS (release 1.2.1's `txd_lane` and `txd_top`, then `txd_lane_eco` and
-`txd_top_eco`), every own check passed on the ECO layouts (lane pins within 1.06 ps of flat timing, flat FF
-hold +7.4 ps), and the whole-die DRC of the ECO lane and of the top with it found no marker outside the
-stock rules (the top's run, `make eco-drc-reuse-top`, finished in the same clone and build folder after the
-sign-off). Release 1.3 is **signed off** by the specification's rule: all four configurations give SIGNOFF
-PASS in one `make signoff` run, every own check passes on the ECO layouts, and every ECO target is met.
-The top's clock skew aim, unchanged from release 1.2.1, stays open (`signoff/pending`, row `skew-top`).
-Release 1.2.1 stays signed off.
+In the working checkout both spare configurations gave **SIGNOFF PASS** in their recorded runs (`txd_lane_spare`
+30 checks, `txd_top_spare` 30 checks, with `frozen`, `equiv` and `rtl`), at release 1.3's slacks and power to
+0.1 ps and 0.01 mW, and the own checks listed below pass on the spare layouts. Release 1.4 is **not yet signed
+off**: the specification's rule asks for one `make signoff` run from a clean checkout, which has not been made
+for 1.4, nor have the whole-die DRC of the spare top and the release hand-off (`signoff/pending`), and flat
+timing misses its 1.4 setup target by 2.0 ps through a change of its port reference (`flat-setup-spare`). Release
+1.3 (commit 6bfbdb3) and release 1.2.1 (commit 315ec8d) stay signed off; `make signoff-1.3` and
+`make signoff-1.2.1` rebuild and sign them off. The top's clock skew aim stays open (`skew-top`).
 
-Figures below come from the recorded runs of the ECO levels (`runs/signoff.csv`, commits 2d9d164 and
-6bfbdb3) and from the release 1.3 run of commit 6bfbdb3, which gave the same figures and GDS; later commits
-change records, documents and the inventory script, and add the DRC marker comparison. Release 1.2.1's figures
-are in the section of that release.
+Figures of release 1.4 below come from the recorded runs at commit d526d08 and later (`runs/signoff.csv`) and
+from the own checks in the same build; the run record is [runs/spare-1.4.rst](runs/spare-1.4.rst). Release
+1.3's figures are in its section.
 
 ## Targets and results
 
 Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, in both modes, with
-5% OCV, 35 ps setup and 8 ps hold uncertainty. "1.2.1" gives the released figure where the ECO has its own
-target.
+5% OCV, 35 ps setup and 8 ps hold uncertainty. Release 1.3's figure follows in parentheses where release 1.4
+has a target of its own.
 
-| Target | Specification | txd_lane (1.3) | txd_top (1.3) |
+| Target | Specification | txd_lane (1.4) | txd_top (1.4) |
 | --- | --- | --- | --- |
-| clk_core 850 MHz, setup slack | >= 0; ECO lane +50, top +40 | +60.2 ps (1.2.1 +61.1) | +43.6 ps (1.2.1 +43.5) |
-| hold slack, SS and FF, both modes | >= 0; ECO +3 | +9.8 ps (1.2.1 +9.3) | +7.4 ps; flat FF +7.4 ps |
-| Cells added, removed or resized by the ECO, fill aside | lane < 150, top 0 | 73 added, 0 removed, 0 resized | 0 |
-| Start cells moved | 0 | 0 | 0, DEF equal to 1.2.1's |
-| Changed compare points left to random cycles | none | none (352 undecided points, all in unchanged multiply-add cones) | none new |
-| Null texels checked by the bench | one a pipe of each lane, both sRGB values | 12,552 (every pipe, 661 to 835 a pipe and value) | same bench |
-| Hold margin asked on the ECO lane (`make hold-margin`) | no more than the 12 ps used | 12 ps | |
-| Lane pins, ECO views against flat timing (own check) | within 5 ps | every pin within 1.06 ps | |
-| Throughput, 2 texels per lane | 8 texels a cycle | 8.00 (bench workload) | same bench |
-| Request-to-texel latency, resident block | <= 14 cycles | 14 (13 one wave, 14 two waves) | same bench |
-| SLVT instances | 0 | 0 (LVT 1,352, RVT 32,088) | 0 (LVT 6,516, RVT 30,841, own cells) |
-| Partition utilization | 52%, within 1 point | 52.4% (5,324 um2 of cells, own floorplan check) | n/a |
-| Die area (goal) | lane <= 20,500 um2, top <= 127,000 um2 | 20,128 um2 | 121,474 um2 |
+| clk_core 850 MHz, setup slack at sign-off | >= 0; 1.4: lane +58.2, top +41.6 | +60.2 ps (+60.2) | +43.6 ps (+43.6) |
+| hold slack at sign-off, SS and FF, both modes | >= 0; 1.4: lane +7.8, top +5.4 | +9.8 ps (+9.8) | +7.4 ps (+7.4) |
+| Flat timing across the levels (own check) | >= 0; 1.4: SS setup +28.7, FF hold +5.4 | | func SS setup +26.7 ps (+30.7), **missed**; FF hold +7.4 ps (+7.4) |
+| Cells added by the spare step | spare and tie cells only | 374 (23 clusters) | 658 (41 clusters) |
+| Cells removed, resized, moved (fill aside) | 0 | 0, 0, 0 | 0, 0, 0 |
+| Nets rerouted | tie nets only, no clock net | 46, the tie nets; no other net changed | 82, the tie nets; no other net changed |
+| Spare reach from every standard cell (own spare check) | lane 25 um, top 30 um | 23.98 um (95th percentile 20.14) | 29.38 um (95th percentile 25.87) |
+| Hot spots, nearest cluster | 15 um | 11.25 um at worst (pipe 0 stage 10) | 13.76 um at worst (APB descriptors) |
+| Stage-10 capacity, two nearest clusters | 8 AND-capable gates, 4 delay cells | 8 and 4 at each pipe | n/a |
+| Spare and tie cell area | lane <= 50 um2 | 39.09 um2 | 69.50 um2 |
+| Partition utilization, spares counted | 52%, within 1 point | 52.8% (own floorplan check) | n/a |
+| Lane pins, spare views against flat timing (own check) | within 5 ps | every pin within 1.06 ps (1.06) | |
+| Power at the workload | lane <= 37.65 mW, top <= 199.51 mW | 37.572 mW (37.571) | 198.926 mW (198.925), lanes included |
 | Static IR drop | lane 0.6%, top 1.9% | 0.49% (VDD), 0.43% (VSS) | 1.39% (VDD), 1.40% (VSS), lanes loaded |
-| Power at the workload | lane <= 37.65 mW, top <= 199.51 mW | 37.57 mW (1.2.1 37.56) | 198.93 mW (1.2.1 198.90), lanes included |
-| Clock skew at the level's own registers (sign-off parasitics) | top <= 45 ps SS, 30 ps FF | clock tree unchanged (frozen); 55.3 ps SS, 42.0 ps FF on 1.2.1 (report only) | 61.0 ps SS, 41.6 ps FF, missed (see open items) |
-| Hold buffers | lane <= 2,300, top <= 2,500 | 1,550 | 1,838 |
-| Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (the edited netlist; 28,644 released) | 23,968 own |
+| Throughput, 2 texels per lane | 8 texels a cycle | 8.00 (bench workload) | same bench |
+| Request-to-texel latency, resident block | <= 14 cycles | 14 | same bench |
+| DESC write edge, directed test | groups on both sides of the edge right | pass on RTL, 1.3 and 1.4 netlists | same bench |
+| SLVT instances | 0 | 0 (LVT 1,352, RVT 32,462) | 0 (LVT 6,516, RVT 31,499, own cells) |
+| Die area (goal) | lane <= 20,500 um2, top <= 127,000 um2 | 20,128 um2 | 121,474 um2 |
+| Clock skew at the level's own registers (sign-off parasitics) | top <= 45 ps SS, 30 ps FF | clock tree unchanged (frozen) | 61.0 / 41.6 ps on 1.2.1's tree, missed (see open items) |
+| Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (1.3's edited netlist) | 23,968 own |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 in 44 of 220 windows | 0 in 248 of 1,240 windows |
-| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | 0 (1,183,835 markers, all in stock rules; ECO lane's run reused) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults of the changed logic all fail the bench | 28 of 30, 20 of 20 |
+| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,883 markers, all in stock rules) | not yet run (pending) |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults fail the bench | 29 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
-| Flat timing across the levels (own check) | >= 0 | | func SS +30.7 ps setup, FF +7.4 ps hold; shift pass |
 
 ## Closed and open
 
-Closed:
+Closed in the working checkout (release 1.4):
 
-- txd_lane_eco and txd_top_eco, the ECO's sign-off configurations (the locked limits included unchanged, the
-  patched bench on its own case folder, the ECO netlist proved against the patched RTL): SIGNOFF PASS at both levels, in their recorded runs and in the release 1.3 run (`txd_lane_eco` 31 checks with `frozen`, `equiv`, `rtl` and ten faults; `txd_top_eco` 31 checks with `frozen` and `levels`; `lock` and `record`, 16 of 16 and 17 of 17 figures the same).
-- The lane's `frozen` check against the released lane DEF: ports, pins, pin order, outline, clock tree and
-  placement unchanged, 73 cells added and none removed, resized or moved (DR-37, DR-40). The top freezes its
-  netlist against the released one (ports, netlist, clock tree, logic: 0 changes), and its DEF is the
-  released DEF, byte for byte (sha256 28d7fbf0...).
-- Whole-die DRC of both ECO levels with the flow's deck, in the release 1.3 clone: the ECO lane 74,596 markers
-  and the top with it 1,183,835 (the ECO lane's sealed run reused for the lane interiors), all in stock rules
-  and none in another. Against release 1.2.1's runs the changes are all inside the lane copies, in M4.S.5,
-  M5.S.5 and V5.M6.AUX.2 (`make eco-drc-diff`, [runs/eco-1.3.rst](runs/eco-1.3.rst)).
-- The changed logic: `equiv` and `rtl` prove every changed register; ten planted faults (the released
-  stage-10 select among them, DR-36) and the two drawn mutants in the changed lines fail the bench. The
-  patched bench on the released lane's netlist (`make eco-bench-released-lane`) passes the released runs and
-  fails on 12,552 texels of null groups and on no other texel.
-- Release 1.2.1 stays rebuilt and signed off in the same `make signoff` run, and the ECO steps leave its final
-  files and stamps unchanged (DR-38). In the release 1.3 run `txd_lane` and `txd_top` gave SIGNOFF PASS again with their recorded figures, and the 35 released final files and stamps summed before the ECO steps were unchanged after them.
-- The ECO's hold repair with the 12 ps margin that release 1.2.1's analysis asked for; `make hold-margin` on
-  the ECO lane asks 12 ps again, and the ECO lane's sign-off hold is +9.8 ps (DR-39).
-- Documents: the rule in the interface's check table, the specification's release 1.3 section with its
-  targets, the integration notes on fetching, eviction and the reset value, review rows DR-36 to DR-40.
+- txd_lane_spare and txd_top_spare, the spare configurations (locked limits unchanged, release 1.3's bench with
+  the DESC edge test on its case folder, the final netlist proved against release 1.3's RTL and synthesized
+  netlists): SIGNOFF PASS in their recorded runs, 30 checks each, with `frozen`, `equiv`, `rtl`, ten faults at
+  the lane and `levels` at the top on the spare lane's run.
+- `frozen` against the release 1.3 DEFs: ports, pins, pin order, outline, clock tree and placement unchanged;
+  374 and 658 cells added, none removed, resized or moved; the clock-tree item allows exactly the 23 and 43
+  spare flops named by the `except` patterns (DR-41); `nets_rerouted` 46 and 82, the tie nets. The spare
+  stage's own net comparison finds no other net changed (DR-46).
+- The own checks on the spare layouts: floorplan check (utilization 52.8%, chains with 23 and 41 tied spare
+  scan flops off them, 2 asynchronous spare flops at the top), scan shift through every chain, four-state,
+  Vt mix (no SLVT), the spare check (reach, hot spots, stage-10 capacity, crossing flops, area), flat FF hold.
+  `make spare-checks-bad` shows the chain, scan-shift and flow checks failing on a copy with one spare flop's
+  clock on a leaf net (DR-42), and the spare check fails with any lane cluster left out.
+- The directed DESC-write edge test passes on RTL, on the release 1.3 netlists and on the 1.4 netlists
+  (`make desc-edge-eco`, `make desc-edge-spare`), and fails with the expected edge moved a cycle either way.
+- Releases 1.2.1 and 1.3 stay as released: `make signoff` sums their final files and stamps before the spare
+  steps and checks them after.
 
 Open and known weaknesses:
 
-- The top's clock skew at its own registers misses the release aim of 45 and 30 ps, unchanged by the ECO
-  (`signoff/pending`, row `skew-top`; 61.0 / 41.6 ps on 1.2.1). The trials on 1.2 and 1.2.1 are in
-  [runs/top-clock-skew.rst](runs/top-clock-skew.rst); release 1.3 asks for no further tree work.
-- The ECO's hold repair leaves the paths through the lane's ports as released: a first run resized the
-  `scan_in[0]` port buffer into a delay cell and failed the top's `scan_in[4]` budget by 10.8 ps
-  ([runs/eco-1.3.rst](runs/eco-1.3.rst)). The flow's hold slack of those paths stays under the 12 ps margin
-  (9.9 ps at FF in shift on the worst), and sign-off's hold there is +9.8 ps.
-- The patched bench infers a texel's pipe from the RTL's order only where all of a lane's texels name one
-  block, and it does not test the exact edge at which a DESC write is taken while its slot is in flight.
-- Equivalence: sign-off's `rtl` check of the lane rests on random cycles for 352 of its 22,417 compare
-  points (multiply-add cones that synthesis rebuilds; 348 on 1.2.1), none of them a changed register.
-- The texel pipes lean on LVT (with their LVT cells on RVT the worst pipe paths would miss by up to 216.6 ps, by `make eco-analyses` in the release 1.3 run; 217.3 ps on 1.2.1; [runs/risk-analyses.rst](runs/risk-analyses.rst)).
+- Release 1.4 has had no `make signoff` run from a clean checkout, no whole-die DRC of the spare top, and no
+  release hand-off; it is not signed off until they pass (`signoff/pending`, rows `release-1.4` and
+  `drc-top-spare`).
+- Flat timing's SS setup is +26.7 ps against the 1.4 target of +28.7 ps (`signoff/pending`, row
+  `flat-setup-spare`). The worst path (`scan_in[15]` into a stage-9 scan input of `u_lane3`) has the same data
+  and clock times as on 1.3 to 0.1 ps; its port budget counts from the register nearest the mean clock
+  arrival over the top's and the lanes' registers, which moved from a lane 2 decoder register (late arrival
+  634.9 ps) to a lane 1 pipe register (638.9 ps) as the tie wiring changed lane clock arrivals by fractions of
+  a picosecond. Sign-off's hierarchical timing of the top, with the top's own reference register, is
+  unchanged (+43.6 ps).
+- Clusters are not one or two abutted rows as first planned: the 1.3 layouts' free space lies in gaps mostly
+  under 2 um, so a cluster spreads over several rows around its stacked ties (typically 2.3 by 2.2 um, the
+  largest about 10 by 2.7 um).
+- The top has 41 clusters where an open spine would take about 30, and two of them (4 and 41) stand 4 um
+  apart, so either alone could go.
+- The top's clock skew at its own registers misses the release aim of 45 and 30 ps (`skew-top`; 61.0 / 41.6 ps
+  on 1.2.1's tree, which 1.3 and 1.4 keep). The trials are in [runs/top-clock-skew.rst](runs/top-clock-skew.rst).
+- The Interface document's "Handshakes" section says that the crossing requests are set in the setup cycle,
+  while its "APB registers" section and the RTL put the request a cycle later; the DESC edge test follows the
+  latter.
+- Release 1.3's hold repair leaves the paths through the lane's ports as released; sign-off's hold there is
+  +9.8 ps.
+- Equivalence: sign-off's `rtl` check of the lane rests on random cycles for 352 of its 22,417 compare points
+  (multiply-add cones that synthesis rebuilds), none of them a changed register.
+- The texel pipes lean on LVT (with their LVT cells on RVT the worst pipe paths would miss by up to 216.6 ps on
+  1.3; [runs/risk-analyses.rst](runs/risk-analyses.rst)).
 - The top's own logic is 23,968 cells against the hand-sum of 16,000; the locked cell limits (56,000 and
   32,000) are twice the requirements' hand-sums.
-- The flow's and sign-off's timing of the top differ most on the request-to-tag-address paths; the ECO stage
-  of release 1.2.1 kept 6,516 LVT cells there.
-- Flat timing's port budgets count from the register that its own session picks nearest the mean clock
-  arrival, which may be a lane register.
 - The released flow scripts hold a few of the router's own options, which the tools' rule keeps in `tools/`
   ([tools/README.rst](tools/README.rst)); they stay as released because release 1.2.1 is rebuilt from them.
 - A tiled DRC run's KLayout processes stand in process groups of their own and end only on SIGKILL.
+
+## Release 1.4
+
+Release 1.4 adds spare-cell clusters to release 1.3 ([runs/spare-1.4.rst](runs/spare-1.4.rst)). Each cluster has
+two inverters, two NAND2, two NOR2, an AOI22, OAI22, AO22, XOR2 and buffer, two HB1xp67 delay cells, an SDFHx1
+scan flop and a TIEHI and TIELO cell in its middle; the two clusters nearest each pipe's stage-10 registers
+carry three AND2x2 more and the cluster at the APB crossings an asynchronous flop. Every input is tied, the
+outputs are open, the gates and ties are `dont_touch`, and the flops stay off the chains and the clock tree.
+The clusters go onto the free sites of the 1.3 layouts, hot spots first; only the tie nets are routed, in a
+session that holds every other net's wiring, and the wiring is spliced back.
+
+| Figure | txd_lane 1.3 | txd_lane 1.4 | txd_top 1.3 | txd_top 1.4 |
+| --- | --- | --- | --- | --- |
+| Setup / hold slack at sign-off | +60.2 / +9.8 ps | +60.2 / +9.8 ps | +43.6 / +7.4 ps | +43.6 / +7.4 ps |
+| Flat timing, SS setup / FF hold | | | +30.7 / +7.4 ps | +26.7 / +7.4 ps |
+| Cells added / removed / resized / moved | | 374 / 0 / 0 / 0 | | 658 / 0 / 0 / 0 |
+| Nets routed | | 46 tie nets, no other | | 82 tie nets, no other |
+| Power at the workload | 37.571 mW | 37.572 mW | 198.925 mW | 198.926 mW |
+| Static IR drop VDD / VSS | 0.49 / 0.43% | 0.49 / 0.43% | 1.39 / 1.40% | 1.39 / 1.40% |
+| Utilization (own floorplan check) | 52.4% | 52.8% | 17.1% | 17.3% |
+| Wire length | 381,598 um | 381,851 um | 479,592 um | 479,973 um |
+| Sign-off's cell area | 5,253 um2 | 5,292 um2 | 5,971 um2 | 6,040 um2 |
+| Whole-die DRC markers, all in stock rules | 74,596 | 74,883 | 1,183,835 | not yet run |
+| Lane pins, views against flat timing | 1.06 ps | 1.06 ps | | |
+| Hold buffers | 1,550 | 1,550 | 1,838 | 1,838 |
+| Hold margin asked (`make hold-margin`) | 12 ps | 13 ps | 14 ps | 12 ps |
+| Top's register skew SS / FF (`make clock-skew`) | | | 61.0 / 41.6 ps | 61.0 / 41.6 ps |
+
+Release 1.4 is rebuilt from its commit, cloned beside the locked limits with an empty build folder: `make
+signoff SIGNOFF_FLAGS=--release` rebuilds and signs off releases 1.2.1 and 1.3, then builds and signs off 1.4
+and runs its own checks; then `make spare-boundary-timing`, `make spare-drc-lane spare-drc-reuse-top`, `make
+spare-analyses` and `make handoff`. Release 1.3 alone: `make signoff-1.3`, then the `eco-` targets of its
+section; release 1.2.1 alone: `make signoff-1.2.1`.
 
 ## Release 1.3
 
@@ -287,15 +328,18 @@ coverage, two top mutants that no legal input reaches) are in the integration no
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, the top bench at one and three texel pipes (`make pipes-check`), sign-off function checks of both levels and of both ECO configurations, lane flow through global placement, equivalence of its netlist, floorplan check, early sign-off of both levels |
+| `make ci` | the test command: model self-test, the top bench at one and three texel pipes (`make pipes-check`), sign-off function checks of both levels, of both ECO configurations and of both spare configurations, lane flow through global placement, equivalence of its netlist, floorplan check, early sign-off of both levels |
 | `make kit` | run-time copy of the ASAP7 platform without SLVT cells, in `build/kit` |
 | `make place-lane`, `make finish-lane`, `make abstract-lane` | lane flow to placement, to GDS, and its views for the top (LEF, Liberty per corner, from the lane's sign-off parasitics) |
 | `make finish-top` | top flow to GDS, with the lane's views and GDS |
 | `make drc-lane`, `make drc-top` | the flow's KLayout rule deck on the whole GDS in tiles, 12 KLayout processes at a time, with one marker database and a count by rule in `reports/6_drc*`; fails on any rule outside `flow/common/drc_stock.txt`. `make drc-probe` checks the tiling on a cut of the lane with added errors; `make drc-reuse-top` gives the top's markers with the lanes' interiors taken from the lane's run, and `make drc-reuse-probe-top` checks that method on cuts with added errors |
-| `make signoff` | rebuilds both levels from a clean checkout, runs the lane's whole sign-off, writes its views, builds the top, runs its whole sign-off and the project's own checks, then the same for the release 1.3 ECO; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds both levels from a clean checkout, runs the lane's whole sign-off, writes its views, builds the top, runs its whole sign-off and the project's own checks, then the same for the release 1.3 ECO and for the release 1.4 spare cells, and checks that the later steps left the earlier releases' final files and stamps unchanged; `SIGNOFF_FLAGS=--release` applies the release bars; `make signoff-1.2.1` and `make signoff-1.3` stop after those releases |
+| `make spare-lane`, `make spare-top`, `make spare-signoff`, `make spare-own-checks` | release 1.4's spare layouts from copies of the 1.3 final databases (`eco/spare_stages.mk`), their whole sign-off and own checks (part of `make signoff`) |
+| `make spare-check`, `make spare-checks-bad`, `make desc-edge-spare`, `make desc-edge-eco` | the spare check on both spare layouts; the own checks on a faulted copy of the spare lane, where they must fail; the DESC-write edge test on the 1.4 and 1.3 netlists |
+| `make spare-boundary-timing`, `make spare-analyses`, `make spare-drc-lane`, `make spare-drc-reuse-top`, `make spare-function` | the boundary check, analyses and whole-die DRC of the spare layouts; lock, design and bench of both spare configurations (in CI) |
 | `make inventory`, `make hold-margin`, `make clock-skew` | placed instances by kind, hold buffers by class and the Vt mix of each final layout; the flow's hold slack against sign-off's at every endpoint and the margin it calls for; the top's clock arrivals by register group on sign-off's parasitics |
 | `make own-checks`, `make boundary-timing`, `make analyses` | the project's own checks on the final layouts; lane pins' slack with views against flat timing; the analyses of the known risks |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, checked against `handoff/manifest.tsv`; release 1.3 by default, `HANDOFF_RELEASE=1.2.1` for the released views |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, checked against `handoff/manifest.tsv`; release 1.4 with each level's spare list by default, `HANDOFF_RELEASE=1.3` or `1.2.1` for the earlier views |
 | `make eco-source` | release 1.3's copy in `build/eco`: the sources with `eco/rtl.patch` and `eco/tests.patch` applied, and the null case from the patched model |
 | `make eco-lane`, `make eco-top` | the ECO lane from a copy of the released lane's final database (`eco/lane_eco.tcl`), its views from its own sign-off parasitics, and the released top's GDS streamed again with it |
 | `make eco-signoff`, `make eco-own-checks` | the whole sign-off of both ECO levels and the project's own checks on them (part of `make signoff`) |
