@@ -1096,7 +1096,8 @@ loads no clock tree and stays off the scan chains until a fix uses it.
 A regular cluster is 115 sites of cells (1.677 um2). A stage-10 cluster adds
 0.262 um2 and an APB crossing cluster 0.379 um2. The spare and tie cells of a
 lane may take at most 50 um2, which keeps the lane's utilization under
-52.95%, and this is checked before the layout is written.
+52.95%. The spare check measures this on each placed layout before its tie
+nets are routed, and again on the final layout.
 
 Spread and hot spots
 ~~~~~~~~~~~~~~~~~~~~

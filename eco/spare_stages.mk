@@ -50,6 +50,7 @@ finish: $(OUT)/6_final.gds $(REPORTS_DIR)/6_final_timing_summary.txt
 # The spare cells are planned on the start's free sites, placed and tied on a copy of its final database,
 # the tie nets routed in a session from its DEF that holds every other wire, their wiring spliced back, and
 # the fill put back. Held wires can shut a spare cell's pins in: such cells go elsewhere in another round.
+# The spare check (area, reach, hot spots, capacity) runs on each placed layout before its routing.
 PLAN_LEFS = $(filter-out %/asap7_tech_1x_201209.lef,$(LEF_FILES))
 LAYOUT_INPUTS = $(START)/6_final.def $(START)/6_final.odb eco/spare_plan.py eco/spare_hotspots.txt eco/spare.tcl \
 	eco/spare_route.tcl eco/spare_splice.py eco/spare_finish.tcl eco/spare_nets.py eco/spare_picture.py flow/common/corners.tcl \
@@ -69,6 +70,9 @@ $(OUT)/6_final.odb: $(OUT)/stamps/layout.sum
 	      || { cat $(OUT)/spare_plan.log; exit 1; }; \
 	  SPARE_START=$(OUT)/start.odb SPARE_PLAN=$(OUT)/spare_$$round.plan \
 	      $(pnr_command) -log $(OUT)/spare_place.log eco/spare.tcl > /dev/null || { tail -20 $(OUT)/spare_place.log; exit 1; }; \
+	  python3 scripts/analysis/spare_check.py --level $(LEVEL) --def $(OUT)/spare_placed.def $(addprefix --lef ,$(PLAN_LEFS)) \
+	      --hotspots eco/spare_hotspots.txt --report $(REPORTS_DIR)/spare_check_placed.txt > $(OUT)/spare_check_placed.log \
+	      || { grep -E 'FAIL' $(OUT)/spare_check_placed.log; exit 1; }; \
 	  touch $(REPORTS_DIR)/spare_route_drc_$$round.rpt; \
 	  SPARE_PLACED=$(OUT)/spare_placed.def SPARE_ROUTED=$(OUT)/spare_routed.def SPARE_DRC=$(REPORTS_DIR)/spare_route_drc_$$round.rpt \
 	      $(route_command) -log $(OUT)/spare_route_$$round.log eco/spare_route.tcl > /dev/null && break; \
