@@ -343,7 +343,7 @@ Runs
      - 0
      - +7.4
      - 0 (only the 82 tie nets routed)
-     - sampled 0
+     - sampled 0; whole die 0 outside the stock rules (1,185,491), the spare lane's sealed run reused
      - 41 clusters, 658 cells; flat SS setup +26.7 ps, under the 1.4 target of +28.7
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by

@@ -192,8 +192,9 @@ Boundary, DRC and analyses
        reference, and give func SS setup +41.42 ps over the lane pins.
    * - ``make -f eco/spare_stages.mk LEVEL=lane drc`` (6 and 3 processes)
      - 74,883 markers, all in stock rules, none in another (258 rules run); release 1.3's lane had 74,596
-   * - ``make -f eco/spare_stages.mk LEVEL=top drc-reuse``
-     - see below
+   * - ``make -f eco/spare_stages.mk LEVEL=top drc-reuse`` (14 and 12 processes, alone)
+     - accepted the spare lane's sealed run and the lane copies in the top's GDS; 242 tiles, 1,185,491 markers,
+       all in stock rules, none in another (258 rules run), in 94 minutes; release 1.3's top had 1,183,835
    * - ``make spare-analyses``
      - IR 0.49 / 0.43% (lane) and 1.39 / 1.40% (top), as on 1.3; hold margin asked: lane 13 ps (1.3: 12),
        top 12 ps (1.3: 14), where no repair ran; hold buffers 1,550 and 1,838 and the spare cells a kind of
@@ -205,8 +206,10 @@ wrong settings: the spare make file and the spare checks' make file both defined
 and the one included last, which lacked the flat-timing and boundary folders, won. The checks' variable was
 renamed, and the own checks and the boundary run were made again. The restarted DRC rebuilt the flow reports,
 whose script had changed, and with them streamed the lane's GDS again from the same DEF, so the working
-checkout's lane GDS is not the file that its recorded sign-off judged (they differ in dates only; no copy of
-the judged file was kept to compare record by record). The GDS no longer depends on the reports, and the
+checkout's lane GDS is not the file that its recorded sign-off judged. The top's GDS, streamed before that
+with the judged lane GDS in its four lane places, holds the same geometry on every layer as the new lane GDS
+(the top's DRC run compares them: ``txd_lane in 6_final.gds equals build/txd_lane_spare/6_final.gds: 166
+cells, 459696 shapes, the same geometry on every layer``). The GDS no longer depends on the reports, and the
 release run will judge the GDS that it hands off.
 
 Before and after
@@ -271,7 +274,7 @@ Release 1.3 from its release run, release 1.4 from the recorded runs and own che
      - 74,596
      - 74,883
      - 1,183,835
-     - see below
+     - 1,185,491
    * - Lane pins, views against flat timing
      - 1.06 ps
      - 1.06 ps
@@ -287,6 +290,17 @@ Release 1.3 from its release run, release 1.4 from the recorded runs and own che
      - 1,352 / 32,462
      - 6,516 / 30,841
      - 6,516 / 31,499
+
+DRC markers against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/analysis/drc_marker_diff.py`` on release 1.3's release-run reports and these (``make spare-drc-diff``
+does the same when both stand in one build folder) finds no marker removed and every added one in a stock
+rule. In the lane 287 were added: 184 LIG.LISD.S.7, 46 V0.S.1, 23 LIG.S.4-5, 11 GATE.S.1 and 23 in the
+deck's unnamed rule, the device-level rules that stock cells break where they abut, here at the spare cells.
+The top adds the same 287 in each lane copy and 500 of its own: 328 LIG.LISD.S.7, 84 V0.S.1, 41 LIG.S.4-5,
+41 in the unnamed rule, 2 LIG.SDT.S.8, and 4 each in M4.S.5, V1.S.4 and V5.M6.AUX.2; which shapes give the
+last twelve was not examined.
 
 Pictures
 --------

@@ -26,8 +26,9 @@ In the working checkout both spare configurations gave **SIGNOFF PASS** in their
 30 checks, `txd_top_spare` 30 checks, with `frozen`, `equiv` and `rtl`), at release 1.3's slacks and power to
 0.1 ps and 0.01 mW, and the own checks listed below pass on the spare layouts. Release 1.4 is **not yet signed
 off**: the specification's rule asks for one `make signoff` run from a clean checkout, which has not been made
-for 1.4, nor have the whole-die DRC of the spare top and the release hand-off (`signoff/pending`), and flat
-timing misses its 1.4 setup target by 2.0 ps through a change of its port reference (`flat-setup-spare`). Release
+for 1.4, nor has the release hand-off (`signoff/pending`, row `release-1.4`), and flat timing misses its 1.4
+setup target by 2.0 ps through a change of its port reference (`flat-setup-spare`). The whole-die DRC of both
+spare levels found no marker outside the stock rules. Release
 1.3 (commit 6bfbdb3) and release 1.2.1 (commit 315ec8d) stay signed off; `make signoff-1.3` and
 `make signoff-1.2.1` rebuild and sign them off. The top's clock skew aim stays open (`skew-top`).
 
@@ -66,7 +67,7 @@ has a target of its own.
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (1.3's edited netlist) | 23,968 own |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 in 44 of 220 windows | 0 in 248 of 1,240 windows |
-| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,883 markers, all in stock rules) | not yet run (pending) |
+| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,883 markers, all in stock rules) | 0 (1,185,491 markers, all in stock rules; the spare lane's sealed run reused) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults fail the bench | 29 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 
@@ -87,6 +88,11 @@ Closed in the working checkout (release 1.4):
   Vt mix (no SLVT), the spare check (reach, hot spots, stage-10 capacity, crossing flops, area), flat FF hold.
   `make spare-checks-bad` shows the chain, scan-shift and flow checks failing on a copy with one spare flop's
   clock on a leaf net (DR-42), and the spare check fails with any lane cluster left out.
+- Whole-die DRC with the flow's deck: the spare lane 74,883 markers and the spare top with it 1,185,491 (the
+  spare lane's sealed run reused), all in stock rules and none in another. Against release 1.3's runs no
+  marker went and every added one is at the spare cells, in the device-level stock rules (LIG.LISD.S.7,
+  V0.S.1, LIG.S.4-5, GATE.S.1), with 4 each in M4.S.5, V1.S.4 and V5.M6.AUX.2 at the top
+  ([runs/spare-1.4.rst](runs/spare-1.4.rst)).
 - The directed DESC-write edge test passes on RTL, on the release 1.3 netlists and on the 1.4 netlists
   (`make desc-edge-eco`, `make desc-edge-spare`), and fails with the expected edge moved a cycle either way.
 - Releases 1.2.1 and 1.3 stay as released: `make signoff` sums their final files and stamps before the spare
@@ -94,9 +100,8 @@ Closed in the working checkout (release 1.4):
 
 Open and known weaknesses:
 
-- Release 1.4 has had no `make signoff` run from a clean checkout, no whole-die DRC of the spare top, and no
-  release hand-off; it is not signed off until they pass (`signoff/pending`, rows `release-1.4` and
-  `drc-top-spare`).
+- Release 1.4 has had no `make signoff` run from a clean checkout and no release hand-off; it is not signed off
+  until they pass (`signoff/pending`, row `release-1.4`).
 - Flat timing's SS setup is +26.7 ps against the 1.4 target of +28.7 ps (`signoff/pending`, row
   `flat-setup-spare`). The worst path (`scan_in[15]` into a stage-9 scan input of `u_lane3`) has the same data
   and clock times as on 1.3 to 0.1 ps; its port budget counts from the register nearest the mean clock
@@ -147,7 +152,7 @@ session that holds every other net's wiring, and the wiring is spliced back.
 | Utilization (own floorplan check) | 52.4% | 52.8% | 17.1% | 17.3% |
 | Wire length | 381,598 um | 381,851 um | 479,592 um | 479,973 um |
 | Sign-off's cell area | 5,253 um2 | 5,292 um2 | 5,971 um2 | 6,040 um2 |
-| Whole-die DRC markers, all in stock rules | 74,596 | 74,883 | 1,183,835 | not yet run |
+| Whole-die DRC markers, all in stock rules | 74,596 | 74,883 | 1,183,835 | 1,185,491 |
 | Lane pins, views against flat timing | 1.06 ps | 1.06 ps | | |
 | Hold buffers | 1,550 | 1,550 | 1,838 | 1,838 |
 | Hold margin asked (`make hold-margin`) | 12 ps | 13 ps | 14 ps | 12 ps |
