@@ -258,7 +258,7 @@ Implementation findings
    * - DR-17
      - Software that polls STATUS bit 1 for the end of its own crossing
        access finds it at 1 with no access in flight, throughout a core reset
-       and for about ten ``pclk`` cycles after either reset. The descriptor
+       and for up to twelve ``pclk`` edges after either reset. The descriptor
        reload that a reset leaves waiting counts as a transfer.
      - minor
      - RTL unchanged. The Interface document gives the bit as any crossing
@@ -274,8 +274,9 @@ Implementation findings
        expects bit 1 set in the first ``pclk`` cycle after the first access
        after each APB reset, and clear from the twelfth edge after
        ``presetn`` rises, or three edges after that access when it is a DESC
-       write. Twelve edges bound the specification's "about ten". The
-       ``+test=reset_sweep`` run still polls the bit without judging it.
+       write. The Interface document gives the twelfth edge as the bound at
+       the nominal clocks. The ``+test=reset_sweep`` run still polls the bit
+       without judging it.
    * - DR-18
      - The top places the four lanes without overriding their
        ``TEXEL_PIPES``, and the lane is hardened on its own, so only the two

@@ -98,6 +98,10 @@ the clock edge for an input and before the next edge for an output.
      - ``pclk``
      - 4.5 ns, 0
      - 4.5 ns, 0
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - their chain's clock
+     - 470 ps, 0
+     - 470 ps, 0
    * - all ports in ``shift``
      - its domain's clock
      - 4.0 ns, 0
@@ -119,8 +123,9 @@ The budgets assume the following:
   each is bounded by one ``clk_core`` period to its synchronizer and has no
   hold check, so the chip needs no timing relation between them and the
   clocks. In ``shift`` they are ordinary inputs on their clocks.
-* In ``func`` the scan ports are bounded by one ``clk_core`` period. They
-  carry no functional data, and their shift timing is the 4.0 ns of the
+* In ``func`` the scan ports get 470 ps maximum and 0 minimum input and
+  output delay, on ``clk_core`` for bits 19:0 and on ``pclk`` for bit 20.
+  They carry no functional data, and their shift timing is the 4.0 ns of the
   last row.
 
 Resets
@@ -166,16 +171,17 @@ asserted alone in traffic. At power-up both can be asserted together.
   edge. An access whose setup phase fell in the reset is taken then and
   performed in full, a crossing access after its crossing.
 * After either reset, STATUS bit 1 reads 1 until the descriptor reload is
-  back to idle, about ten ``pclk`` cycles after the reset rises at the
-  nominal clocks. Software that must know that the core holds the table can
-  poll STATUS until the bit reads 0.
+  back to idle. At the nominal clocks it reads 0 from the twelfth ``pclk``
+  edge after the reset rises. Software that must know that the core holds the
+  table can poll STATUS until the bit reads 0.
 * ``test_mode`` bypasses both reset synchronizers. It must be 0 in
   functional operation.
 
-A core reset loses every outstanding miss. The L1 must not return a fill for
-a miss sent before a core reset, because the id can be reused at once and the
-late fill would be taken as the answer to the new miss. The simplest way is
-to reset the L1's miss tracking for this block together with ``rst_n``.
+A core reset loses every outstanding miss. The L1 returns exactly one fill
+for every miss transferred after ``rst_n`` last rose, and none for a miss
+transferred before that, because the id can be reused at once and a late fill
+would be taken as the answer to the new miss. The simplest way is to hold the
+L1's miss tracking for this block in reset while ``rst_n`` is low.
 
 Clock-domain crossings
 ----------------------
@@ -236,8 +242,9 @@ assume that three ``clk_core`` periods and a synchronizer setup fit in one
 L1 rules
 --------
 
-* Return exactly one fill for every miss transferred since the last core
-  reset, with the miss's ``miss_id``, in any order and at most one per cycle.
+* Return exactly one fill for every miss transferred after ``rst_n`` last
+  rose, and none for a miss transferred before that, with the miss's
+  ``miss_id``, in any order and at most one per cycle.
   ``fill_valid`` has no ready.
 * Never present a fill at the same edge as its miss transfer.
 * ``miss_addr`` is the block's byte address with bits 3:0 zero. The fill
@@ -621,6 +628,13 @@ HDR endpoint modes
    partition uses an HDR mode therefore has its LDR color under the Khronos
    text and the error color from this decoder. One-partition blocks and
    blocks whose partitions all use HDR modes decode alike.
+
+sRGB alpha
+   The decoder follows version 1.3 of the Khronos Data Format Specification,
+   which expands the alpha endpoints of an sRGB texture as ``(C << 8) | C``.
+   Version 1.4.0 expands them as ``(C << 8) | 0x80``, like R, G and B, and
+   the public reference decoders do the same, so their sRGB alpha can differ
+   from this decoder's by 1.
 
 Reference model cross-check
    The reference model that gives the bench's expected texels is compared

@@ -165,7 +165,9 @@ load enable of their own output register, the next state of ``tex_valid`` or
 ``miss_valid`` and, for ``tex_ready``, the release of the output slot.
 ``req_valid``, ``req_block`` and ``req_offset`` also select the wave-1 tag
 macro addresses. The APB inputs are decoded in the setup cycle into the
-response flops, the descriptor registers and the crossing requests.
+response flops, the descriptor registers and the crossings' pending flags. A
+crossing request rises at the ``pclk`` edge after S, the edge that ends the
+setup phase.
 
 Handshakes
 ----------
@@ -178,11 +180,12 @@ which ``req_valid`` was 0. No group is lost or repeated by this. The address
 unit may change or withdraw an offered group at any edge that did not take it.
 
 ``req_ready`` is 0 during a core reset, during the 64-cycle tag sweep after it
-and until the descriptors have been reloaded, throughout an invalidation, when
-no output slot is free, and for a cycle when the group accepted at the previous
-edge may have to wait in the second intake entry. ``tex_valid`` and
-``miss_valid`` are 0 from the first edge of a core reset until new traffic
-produces them.
+and until the descriptors have been reloaded, during an invalidation, from the
+edge after the core sees its request until just after its sweep, which is
+before ``apb_pready``, when no output slot is free, and for a cycle when the
+group accepted at the previous edge may have to wait in the second intake
+entry. ``tex_valid`` and ``miss_valid`` are 0 from the first edge of a core
+reset until new traffic produces them.
 
 A fill is registered at the edge where ``fill_valid`` is 1 and is taken in the
 next cycle if its id has a miss that was transferred at an earlier edge and has
@@ -190,8 +193,8 @@ had no fill since. Fills can return in any order and at most one arrives per
 cycle. The following fills are dropped without any error report: fills during
 a core reset, fills for an id with no outstanding miss, a second fill for one
 miss, and a fill presented at the same edge as its miss transfer. The L1 must
-return exactly one fill for every miss transferred since the last core reset,
-and none for a miss transferred before it.
+return exactly one fill for every miss transferred after ``rst_n`` last rose,
+and none for a miss transferred before that.
 
 APB follows APB3 with registered outputs. An access is taken at the ``pclk``
 edge that ends its setup phase (``apb_psel`` high, ``apb_penable`` low), so an
@@ -215,8 +218,8 @@ after the beat of group n-1.
 Each texel is the ASTC LDR decode of the 128-bit block at its block address,
 at texel (x, y, z) of its offset, with the footprint (BX, BY, BZ) and sRGB flag
 of the descriptor that ``req_texture`` named when the group was accepted, as
-the ASTC chapter of the Khronos Data Format Specification defines it for the
-LDR profile. The result is converted to RGBA8 as the top eight bits of each
+the ASTC chapter of the Khronos Data Format Specification 1.3 defines it for
+the LDR profile. The result is converted to RGBA8 as the top eight bits of each
 16-bit interpolated channel. With the sRGB flag set the R, G and B endpoints
 expand as ``(C << 8) | 0x80`` and alpha as ``(C << 8) | C``. With it clear all
 four channels expand as ``(C << 8) | C``. A void-extent block returns the top
@@ -361,8 +364,8 @@ STATUS bit 1 is 1 while any of the three crossings has a transfer waiting to
 start, its request high or its acknowledge not yet seen low in pclk. A reset of
 either domain leaves a descriptor reload waiting, so the bit reads 1 throughout
 a core reset, from the ``pclk`` edge after bit 0 rises, and after either reset
-until the reload is back to idle. At the nominal clocks that is up to about the
-tenth ``pclk`` edge after the reset rises. The bit also reads 1 for one or two
+until the reload is back to idle. At the nominal clocks it reads 0 from the
+twelfth ``pclk`` edge after the reset rises. The bit also reads 1 for one or two
 ``pclk`` cycles after a DESC write, a CTRL write of 1 or a counter read
 completes, while its acknowledge returns to idle.
 
@@ -401,7 +404,8 @@ the same path.
      - 5 edges after that transfer is idle
      - at most 13
    * - DESC write, CTRL write of 1
-     - core seen in reset at S
+     - core seen in reset at S (S at or after the third ``pclk`` edge after
+       ``rst_n`` falls, until STATUS bit 0 reads 0)
      - at S
      - 1
    * - CTRL write of 1
@@ -413,7 +417,8 @@ the same path.
      - at S+4, with the captured value
      - 5
    * - COUNT read
-     - core seen in reset at S
+     - core seen in reset at S (S at or after the third ``pclk`` edge after
+       ``rst_n`` falls, until STATUS bit 0 reads 0)
      - at S, ``apb_pslverr`` 1, ``apb_prdata`` 0
      - 1
    * - any waiting access
@@ -459,7 +464,8 @@ reset and is then taken.
        ``rst_n`` falls: intake, lookup, miss table, output buffer, counters and
        the core's crossing state. ``tex_valid``, ``miss_valid`` and
        ``req_ready`` are 0. Misses outstanding are forgotten and later fills
-       are dropped. STATUS bit 0 reads 1 from the second ``pclk`` edge. At the
+       are dropped. STATUS bit 0 reads 1 in a read whose setup phase ends at the
+       third ``pclk`` edge or later. At the
        third ``pclk`` edge the pclk side withdraws its requests, a waiting
        DESC write or invalidation completes without error and a waiting
        counter read completes with ``apb_pslverr``. After ``rst_n`` rises the
@@ -526,14 +532,15 @@ Requests that meet
      - ``req_ready`` falls at the edge after the core sees the request. The
        groups already accepted are looked up to the end, their misses filled,
        decoded and written, and their beats keep leaving. Then all tags are
-       cleared, one row per cycle over 64 cycles, the core acknowledges and
-       ``apb_pready`` follows. Groups accepted after the write completes use
-       only data fetched after it. The L1 must return all outstanding fills,
-       or the invalidation never completes.
+       cleared, one row per cycle over 64 cycles, the core acknowledges,
+       ``req_ready`` rises again and ``apb_pready`` follows. Groups accepted
+       after the write completes use only data fetched after it. The L1 must
+       return all outstanding fills, or the invalidation never completes.
    * - A fill around a core reset
      - A fill during the reset is dropped. A fill after the reset for a miss
        sent before it would be taken as the answer to a new miss with the same
-       id, so the L1 must not return one.
+       id. The L1 returns exactly one fill for every miss transferred after
+       ``rst_n`` last rose, and none for a miss transferred before that.
    * - An APB reset with groups in flight
      - Traffic continues. Groups accepted before the core takes the reloaded
        reset table use the old descriptors.

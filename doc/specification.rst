@@ -266,15 +266,15 @@ Invalidation
 ~~~~~~~~~~~~
 
 A CTRL write of 1 reaches the core as a request held until the core
-acknowledges. From the edge after the core sees it, ``req_ready`` is 0. The
-groups already accepted are looked up to the end, all their misses are filled,
-decoded and written, and their beats keep leaving. When the intake, the head
-and the miss table are empty, all eight tag macros are written invalid, one
-row per cycle over 64 cycles. The core then raises its acknowledge, holds it
-until the request falls and lets ``req_ready`` rise again. Because the miss
-table is empty before the sweep, no fill from before the invalidation can land
-after it, and a group accepted after the write completes uses only data
-fetched afterwards.
+acknowledges. ``req_ready`` is 0 from the edge after the core sees the request
+until just after its sweep, which is before ``apb_pready``. The groups already
+accepted are looked up to the end, all their misses are filled, decoded and
+written, and their beats keep leaving. When the intake, the head and the miss
+table are empty, all eight tag macros are written invalid, one row per cycle
+over 64 cycles. The core then raises its acknowledge, which its crossing holds
+until the request falls. Because the miss table is empty before the sweep, no
+fill from before the invalidation can land after it, and a group accepted
+after the write completes uses only data fetched afterwards.
 
 Model results
 ~~~~~~~~~~~~~

@@ -59,7 +59,7 @@ has a target of its own.
 | Power at the workload | lane <= 37.65 mW, top <= 199.51 mW | 37.572 mW (37.571) | 198.926 mW (198.925), lanes included |
 | Static IR drop | lane 0.6%, top 1.9% | 0.49% (VDD), 0.43% (VSS) | 1.39% (VDD), 1.40% (VSS), lanes loaded |
 | Throughput, 2 texels per lane | 8 texels a cycle | 8.00 (bench workload) | same bench |
-| Request-to-texel latency, resident block | <= 14 cycles | 14 | same bench |
+| Request-to-texel latency, resident block | <= 14 cycles | 14 for one and two waves; 15 and 16 for three and four, missed (known limitation) | same bench |
 | DESC write edge, directed test | groups on both sides of the edge right | pass on RTL, 1.3 and 1.4 netlists | same bench |
 | SLVT instances | 0 | 0 (LVT 1,352, RVT 32,462) | 0 (LVT 6,516, RVT 31,499, own cells) |
 | Die area (goal) | lane <= 20,500 um2, top <= 127,000 um2 | 20,128 um2 | 121,474 um2 |
@@ -116,9 +116,6 @@ Open and known weaknesses:
   apart, so either alone could go.
 - The top's clock skew at its own registers misses the release aim of 45 and 30 ps (`skew-top`; 61.0 / 41.6 ps
   on 1.2.1's tree, which 1.3 and 1.4 keep). The trials are in [runs/top-clock-skew.rst](runs/top-clock-skew.rst).
-- The Interface document's "Handshakes" section says that the crossing requests are set in the setup cycle,
-  while its "APB registers" section and the RTL put the request a cycle later; the DESC edge test follows the
-  latter.
 - Release 1.3's hold repair leaves the paths through the lane's ports as released; sign-off's hold there is
   +9.8 ps.
 - Equivalence: sign-off's `rtl` check of the lane rests on random cycles for 352 of its 22,417 compare points
