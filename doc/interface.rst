@@ -463,16 +463,17 @@ reset and is then taken.
      - The core's logic is reset from the second ``clk_core`` edge after
        ``rst_n`` falls: intake, lookup, miss table, output buffer, counters and
        the core's crossing state. ``tex_valid``, ``miss_valid`` and
-       ``req_ready`` are 0. Misses outstanding are forgotten and later fills
-       are dropped. STATUS bit 0 reads 1 in a read whose setup phase ends at the
-       third ``pclk`` edge or later. At the
-       third ``pclk`` edge the pclk side withdraws its requests, a waiting
-       DESC write or invalidation completes without error and a waiting
-       counter read completes with ``apb_pslverr``. After ``rst_n`` rises the
-       core clears all tags in a 64-cycle sweep, takes the descriptor table
-       reloaded from pclk (about five ``pclk`` cycles after ``rst_n`` rises)
-       and then raises ``req_ready``. The descriptor registers keep their
-       values.
+       ``req_ready`` are 0 from the first ``clk_core`` edge after ``rst_n``
+       falls, so no port transfers at the edge that resets the logic behind it.
+       Misses outstanding are forgotten and later fills are dropped. STATUS bit
+       0 reads 1 in a read whose setup phase ends at the third ``pclk`` edge or
+       later. At the third ``pclk`` edge the pclk side withdraws its requests,
+       a waiting DESC write or invalidation completes without error and a
+       waiting counter read completes with ``apb_pslverr``. After ``rst_n``
+       rises the core clears all tags in a 64-cycle sweep, takes the descriptor
+       table reloaded from pclk (about five ``pclk`` cycles after ``rst_n``
+       rises) and then raises ``req_ready``. The descriptor registers keep
+       their values.
    * - ``presetn`` alone
      - The descriptor registers return to 0x124 and ``apb_pready``,
        ``apb_pslverr`` and ``apb_prdata`` to 0 at the second ``pclk`` edge.

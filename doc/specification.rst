@@ -458,7 +458,10 @@ periods plus the synchronizer setup to fit in one ``pclk`` period.
 
 ``rst_n`` is synchronized in the ``clk_core`` domain and registered once more
 into ``core_rst``, which resets the top's core logic and reaches the lanes as
-a registered synchronous reset. ``presetn`` is synchronized in the ``pclk``
+a registered synchronous reset. The flops that drive ``req_ready``,
+``tex_valid`` and ``miss_valid`` are also cleared by the synchronized level
+itself, one edge ahead of ``core_rst``, so that no port transfers at the edge
+that resets the logic behind it. ``presetn`` is synchronized in the ``pclk``
 domain the same way. Flops outside the synchronizers have synchronous reset or
 none, so every other flop has a scan equivalent. A four-phase handshake returns
 to idle when either side is reset, so no edge is invented or lost. The core
@@ -801,6 +804,10 @@ release 1.4 configurations run it with their second null run, and ``make
 desc-edge-eco`` and ``make desc-edge-spare`` run it on the release 1.3 and 1.4
 netlists.
 
+Release 1.3.1 adds a directed test of the port handshakes around a core reset
+(``+test=reset_edge``, and ``+reset_edge`` after the minimum-length reset run)
+in a test patch of its own (section Release 1.3.1).
+
 Sign-off
 --------
 
@@ -816,8 +823,9 @@ interiors from the lane's own run and is shown exact in the run record
 "Whole-die DRC of the top from the lane's own run"), which no marker outside
 the stock classes may fail. Since release 1.3 the same run also builds the
 ECO on the release 1.2.1 layouts and signs it off (section Release 1.3), and
-the design is signed off only when the ECO's two levels pass as well and meet
-the ECO targets. Until then every miss stands in ``signoff/pending`` with its
+since release 1.3.1 the port reset ECO on the release 1.3 top (section
+Release 1.3.1). The design is signed off only when every ECO's levels pass as
+well and meet that ECO's targets. Until then every miss stands in ``signoff/pending`` with its
 figure, and the design is not signed off, even where each level alone gives
 SIGNOFF PASS.
 
@@ -1009,6 +1017,147 @@ made by ``drc-reuse-top`` with the ECO lane's sealed run.
      - Whole-die DRC
      - By ``drc-reuse-top`` with the ECO lane's sealed run, no marker outside
        the stock rules
+
+Release 1.3.1
+-------------
+
+Release 1.3 cleared the flops that drive ``req_ready``, ``tex_valid`` and
+``miss_valid`` with ``core_rst``, which rises at the first ``clk_core`` edge
+after ``rst_n`` falls and resets the core's logic at the second. The three
+flops therefore held their last value up to the second edge, and a group, a
+beat and a miss could transfer at the edge that reset the intake, the output
+buffer and the miss table. The group was dropped and the miss forgotten. An L1
+that counted misses from the fall of ``rst_n`` answered that miss, and its
+fill could be taken for a new miss with the same id after the reset. Release
+1.3.1 clears the three flops with the synchronized level as well, which is
+the D input of the ``core_rst`` register, so that they are 0 from the first
+edge and no port transfers at the second. They are released with
+``core_rst``, as before. Every functional output is still driven from a flop,
+and no port budget changes. Nothing else about the function changes.
+
+Sources
+~~~~~~~
+
+``eco/reset.patch`` holds the RTL change and ``eco/reset_tests.patch`` the
+test. ``make reset-source`` copies the sources to ``build/reset`` and applies
+release 1.3's two patches and these two. The lane's RTL is release 1.3's.
+
+Netlist edit
+~~~~~~~~~~~~
+
+One script (``eco/port_reset.tcl``) makes the edit on the released
+synthesized top netlist, which becomes the ECO's reference netlist, and on
+the routed top. It finds the registers by name and adds seven cells, removing
+none. The synchronized level leaves the synchronizer in the middle of the
+spine. The intake and miss flops stand about 100 um west of it and the
+collect flop about 200 um east, and the level's path from ``rst_n`` is bound
+to one ``clk_core`` period from the tree's mean arrival, so each side has an
+inverter of its own and the long east side two repeaters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Cells
+     - Count
+     - Function
+   * - ``INVx3``
+     - 2
+     - Inverse of the D net of ``u_config.core_reset``, the synchronized reset
+       level, for the west and the east side
+   * - ``BUFx6f``
+     - 2
+     - Repeaters of the east side, a third of the way apart
+   * - ``AND2x2``
+     - 3
+     - The level's inverse with the old D net of ``u_miss.miss_out_valid``
+       and ``u_collect.out_valid``, and with input D of the AND4 that drives
+       ``u_intake.ready``
+
+The AND4 in front of ``u_intake.ready`` takes the intake's late lookup path at
+its input A. With the gate at the flop's D pin that path kept 33 ps of setup
+slack in the ECO's own timing. At input D, which a register drives, the gate
+is off that path.
+
+Top layout
+~~~~~~~~~~
+
+The ECO builds in ``build/txd_top_reset`` from a copy of release 1.3's final
+top (``eco/top_reset.tcl``). The fill is removed, the edit is made, each new
+cell is placed at the mean place of the cells that it connects and legalized
+with every start cell locked, and the nets that gained or lost a pin are
+routed again incrementally. Antennas are checked, and the start's fill goes
+back wherever no new cell stands. No timing repair runs, since the new paths
+start at the reset synchronizer and have most of a period to spare. The lane,
+its views and its GDS are release 1.3's.
+
+Sign-off of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/txd_lane_reset.toml`` judges release 1.3's lane again under the
+fixed top RTL and the patched bench. The sign-off command refuses a start equal
+to the final layout, so the lane is frozen against release 1.3's final
+netlist (ports, netlist, clock tree and logic). ``signoff/txd_top_reset.toml``
+freezes ports, pins, pin order, outline, clock tree and placement against
+release 1.3's top DEF, proves the edited netlist against the fixed RTL and
+has three faults, each of which puts one port flop back on ``core_rst`` alone
+and must fail the bench. ``make signoff`` signs off releases 1.2.1 and 1.3,
+sums their final files and stamps, signs off release 1.3.1 at both levels,
+runs the own checks on its layouts and checks the sums.
+
+The bench's port reset test holds ``tex_ready`` and ``miss_ready`` low so
+that a beat and eight misses wait, offers a group to a ready intake, raises
+both readies at a ``clk_core`` edge and lets ``rst_n`` fall 0.15, 0.5 or 0.85
+of a period later, in each quarter of the ``pclk`` period, for the minimum
+reset length. It fails on any transfer at the second ``clk_core`` edge after
+the fall and on a valid or ready still 1 before it, and checks that every
+port was offered a transfer there. The L1 model then answers every miss taken
+from the second edge until ``rst_n`` rises, as an L1 that counts its misses
+from the edge that resets the core's logic, with a latency of 156 to 164
+cycles, so that such a fill lands after the first group of the reset has
+sent its eight misses on ids 0 to 7. Every texel of that group is checked.
+On release 1.3's RTL the test sees a transfer on each port at the second edge
+in every round and wrong texels; ``make reset-edge`` runs it on the fixed RTL
+at two and one texel pipes, and ``make reset-edge-before`` shows it failing on
+release 1.3's RTL.
+
+.. list-table:: Release 1.3.1 targets
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Level
+     - Item
+     - Target
+   * - Lane
+     - Sign-off
+     - SIGNOFF PASS with ``frozen``, ``equiv`` and ``rtl``, layout files
+       those of release 1.3
+   * - Top
+     - Sign-off
+     - SIGNOFF PASS with ``frozen``, ``equiv``, ``rtl`` and the three faults
+   * - Top
+     - Cells added
+     - The seven of the edit
+   * - Top
+     - Cells removed, resized or moved, fill not counted
+     - 0
+   * - Top
+     - Setup and hold slack at sign-off
+     - At least +40 ps and +3 ps
+   * - Top
+     - Flat timing, SS setup and FF hold
+     - At least 0 and +3 ps
+   * - Top
+     - Power at the workload
+     - Not above 199.51 mW
+   * - Both
+     - Transfers at the second ``clk_core`` edge after ``rst_n`` falls, and
+       wrong texels, in the port reset test
+     - 0 on RTL and on the final netlists
+   * - Top
+     - Whole-die DRC
+     - By ``drc-reuse-top`` with release 1.3's sealed lane run, no marker
+       outside the stock rules
 
 Release 1.4
 -----------
