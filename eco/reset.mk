@@ -47,7 +47,7 @@ RESET_CHECK_SETTINGS = CHECKS_DIR=$(RESET_CHECKS_DIR) \
 	BOUNDARY_LANE_VIEWS=build/txd_lane_eco BOUNDARY_DIR=$(RESET_CHECKS_DIR)/boundary
 
 reset-own-checks:
-	$(MAKE) reset-check-final reset-vt-mix
+	$(MAKE) reset-check-final reset-vt-mix reset-edge reset-edge-netlists
 	$(MAKE) $(RESET_CHECK_SETTINGS) four-state scan-shift-lane scan-shift-top flat-timing
 
 reset-check-final:

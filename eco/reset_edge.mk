@@ -14,7 +14,7 @@ RESET_EDGE_PLUSARGS ?=
 RESET_BEFORE_SOURCE = build/reset-before
 RESET_BEFORE_PATCHES = $(ECO_PATCHES) eco/reset_tests.patch
 
-.PHONY: reset-before-source reset-edge reset-edge-before reset-edge-run
+.PHONY: reset-before-source reset-edge reset-edge-before reset-edge-run reset-edge-netlists
 
 reset-before-source: $(RESET_BEFORE_SOURCE)/manifest.txt
 
@@ -87,3 +87,11 @@ reset-edge-run: $(CHECKS_DIR)/cells/models.txt
 	  grep -E '^ERROR' $$log | head -14; \
 	done; \
 	exit $$status
+
+# the test on the final netlists: release 1.3.1's must pass, release 1.3's must be caught
+RESET_EDGE_FINAL_LANE = build/txd_lane_eco/6_final.v
+reset-edge-netlists:
+	$(MAKE) --no-print-directory reset-edge RESET_EDGE_SET=final RESET_EDGE_TOP=build/txd_top_reset/6_final.v \
+	  RESET_EDGE_LANE=$(RESET_EDGE_FINAL_LANE)
+	$(MAKE) --no-print-directory reset-edge-before RESET_EDGE_SET=final RESET_EDGE_TOP=build/txd_top_eco/6_final.v \
+	  RESET_EDGE_LANE=$(RESET_EDGE_FINAL_LANE)

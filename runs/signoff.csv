@@ -27,6 +27,20 @@ txd_lane_eco,setup_slack_ns,0.060216
 txd_lane_eco,synth_cells,28704
 txd_lane_eco,timed_endpoints,30896
 txd_lane_eco,wire_length_um,381598
+txd_lane_reset,bench_resident_latency_cycles,14
+txd_lane_reset,bench_texels_per_cycle,8
+txd_lane_reset,cell_area_um2,5252.82
+txd_lane_reset,core_area_um2,19491.1
+txd_lane_reset,die_area_um2,20127.7
+txd_lane_reset,excepted_endpoints,0
+txd_lane_reset,exceptions,4
+txd_lane_reset,hold_slack_ns,0.009802
+txd_lane_reset,period_ns,1.176
+txd_lane_reset,power_mw,37.5713
+txd_lane_reset,setup_slack_ns,0.060216
+txd_lane_reset,synth_cells,28704
+txd_lane_reset,timed_endpoints,30896
+txd_lane_reset,wire_length_um,381598
 txd_lane_spare,bench_resident_latency_cycles,14
 txd_lane_spare,bench_texels_per_cycle,8
 txd_lane_spare,cell_area_um2,5291.91

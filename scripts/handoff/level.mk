@@ -13,11 +13,22 @@ export PLATFORM_DIR = $(KIT_DIR)/asap7
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 2
-# Release 1.4 takes the spare folders, with the spare lane's views and GDS at the top. Release 1.3 takes the
-# ECO's folders: the ECO lane, and the unedited top with the ECO lane's views and GDS. Its top's database and
-# netlist are release 1.2.1's, copied.
-HANDOFF_RELEASE ?= 1.4
-ifeq ($(HANDOFF_RELEASE),1.4)
+# Release 1.3.1 takes release 1.3's lane, judged by the lane's 1.3.1 sign-off run, and the edited top with
+# that lane's views and GDS. Release 1.4 takes the spare folders, with the spare lane's views and GDS at the
+# top. Release 1.3 takes the ECO's folders: the ECO lane, and the unedited top with the ECO lane's views and
+# GDS. Its top's database and netlist are release 1.2.1's, copied.
+HANDOFF_RELEASE ?= 1.3.1
+ifeq ($(HANDOFF_RELEASE),1.3.1)
+FINAL = $(if $(filter top,$(LEVEL)),build/$(DESIGN_NAME)_reset,build/$(DESIGN_NAME)_eco)
+SIGNOFF_RUN = build/signoff/$(DESIGN_NAME)_reset
+ADDITIONAL_LEFS := $(subst build/txd_lane/,build/txd_lane_eco/,$(ADDITIONAL_LEFS))
+ADDITIONAL_LIBS := $(subst build/txd_lane/,build/txd_lane_eco/,$(ADDITIONAL_LIBS))
+ADDITIONAL_GDS := $(subst build/txd_lane/,build/txd_lane_eco/,$(ADDITIONAL_GDS))
+RUN_FINISH = $(if $(filter lane,$(LEVEL)),make eco-lane,make reset-top)
+RUN_ABSTRACT = make eco-abstract-lane
+RUN_SIGNOFF = signoff $(DESIGN_NAME)_reset
+RELEASE_DATABASE = $(if $(filter top,$(LEVEL)),1.3.1,1.3)
+else ifeq ($(HANDOFF_RELEASE),1.4)
 FINAL = build/$(DESIGN_NAME)_spare
 SIGNOFF_RUN = build/signoff/$(DESIGN_NAME)_spare
 ADDITIONAL_LEFS := $(subst build/txd_lane/,build/txd_lane_spare/,$(ADDITIONAL_LEFS))
@@ -45,7 +56,7 @@ RUN_ABSTRACT = make abstract-$(LEVEL)
 RUN_SIGNOFF = signoff $(DESIGN_NAME)
 RELEASE_DATABASE = 1.2.1
 else
-$(error handoff: no release $(HANDOFF_RELEASE); 1.4, 1.3 and 1.2.1 are known)
+$(error handoff: no release $(HANDOFF_RELEASE); 1.3.1, 1.4, 1.3 and 1.2.1 are known)
 endif
 VIEWS = $(HANDOFF_DIR)/$(DESIGN_NAME)
 WORK = $(HANDOFF_DIR)/work/$(DESIGN_NAME)
