@@ -1,7 +1,7 @@
 # Release 1.3.1 edit, made in place on the top in the open database: the synthesized netlist or the routed
-# layout. The request, texel and miss ports' handshake flops take the synchronized reset level, which is the
-# D input of the core's reset register, as a second clear, so they are cleared one clk_core edge ahead of
-# the logic behind their ports. Registers keep their names through the flow; no cell is removed.
+# layout. The request, texel and miss ports are held low while core_rst is high: each port gets an AND of its
+# unit's flop and the inverted output of the core's reset register, and the units keep the flop's own net.
+# Registers keep their names through the flow; no cell is removed.
 
 set eco_block [ord::get_db_block]
 set eco_db [ord::get_db]
@@ -24,8 +24,8 @@ proc eco_pin_net {inst pin} {
     return [$iterm getNet]
 }
 
-# a new gate and its output net; inputs in the cell's pin order
-proc eco_gate {master name inputs} {
+# a new gate; inputs in the cell's pin order, the output on the given net or on a new one
+proc eco_gate {master name inputs {output ""}} {
     set cell [$::eco_db findMaster ${master}_ASAP7_75t_R]
     if {$cell eq "NULL"} {
         error "port reset edit: no cell $master"
@@ -34,7 +34,9 @@ proc eco_gate {master name inputs} {
         error "port reset edit: $name exists already"
     }
     set inst [odb::dbInst_create $::eco_block $cell $name]
-    set output [odb::dbNet_create $::eco_block ${name}_out]
+    if {$output eq ""} {
+        set output [odb::dbNet_create $::eco_block ${name}_out]
+    }
     set pins [lmap mterm [$cell getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL"} continue
         if {[$mterm getIoType] eq "OUTPUT"} {
@@ -53,45 +55,35 @@ proc eco_gate {master name inputs} {
     return $output
 }
 
-# The level leaves the synchronizer in the middle of the spine, and the intake and miss flops stand about
-# 100 um west of it and the collect flop about 200 um east, within the reset's one-period bound. Each side
-# gets an inverter of its own, the east side two repeaters a third of the way apart, and each gate sits at its flop. eco_near
-# names the cells whose mean place a new cell takes.
+# The reset register stands in the middle of the spine, req_ready and miss_valid leave at the west edge about
+# 170 um from it and tex_valid at the east edge about 225 um from it. Each side gets a buffer of its own, the
+# east side a repeater halfway, and each AND sits at its port. eco_near names the cells and ports whose mean
+# place a new cell takes.
 set eco_near {}
-set level [eco_pin_net [eco_inst {u_config.core_reset$_DFF_P_}] D]
-set level_driver [[$level getFirstOutput] getInst]
-set running_west [eco_gate INVx3 eco_port_reset_west [list $level]]
-dict set eco_near eco_port_reset_west [list [$level_driver getName]]
-set running_east [eco_gate INVx3 eco_port_reset_east [list $level]]
-dict set eco_near eco_port_reset_east [list [$level_driver getName]]
-set running_third [eco_gate BUFx6f eco_port_reset_repeater1 [list $running_east]]
-dict set eco_near eco_port_reset_repeater1 [list eco_port_reset_east eco_port_reset_east {u_collect.out_valid$_DFF_P_}]
-set running_repeated [eco_gate BUFx6f eco_port_reset_repeater2 [list $running_third]]
-dict set eco_near eco_port_reset_repeater2 [list eco_port_reset_east {u_collect.out_valid$_DFF_P_} {u_collect.out_valid$_DFF_P_}]
+set register {u_config.core_reset$_DFF_P_}
+set running [eco_pin_net [eco_inst $register] QN]
+set running_west [eco_gate BUFx6f eco_port_reset_west [list $running]]
+dict set eco_near eco_port_reset_west [list $register]
+set running_east [eco_gate BUFx6f eco_port_reset_east [list $running]]
+dict set eco_near eco_port_reset_east [list $register]
+set running_repeated [eco_gate BUFx6f eco_port_reset_repeater [list $running_east]]
+dict set eco_near eco_port_reset_repeater [list eco_port_reset_east tex_valid]
 
-# Each port flop's next state is cleared while the level is high. The request flop's D net comes from an
-# AND4 whose input A carries the intake's late lookup path, with 33 ps left after a gate at D on release
-# 1.3's layout; its input D comes from a register, so the gate goes there.
-foreach {port register gate_pin running} [list \
-    request {u_intake.ready$_DFF_P_} D $running_west \
-    miss {u_miss.miss_out_valid$_DFF_P_} {} $running_west \
-    texel {u_collect.out_valid$_DFF_P_} {} $running_repeated \
-] {
-    set owner [eco_inst $register]
-    set pin D
-    if {$gate_pin ne ""} {
-        set owner [[[eco_pin_net $owner D] getFirstOutput] getInst]
-        if {![string match AND4x* [[$owner getMaster] getName]]} {
-            error "port reset edit: $register is driven by [[$owner getMaster] getName], not an AND4"
-        }
-        set pin $gate_pin
+# Each port's net keeps only the port. Its driver and the units' loads move to a net of their own, and an
+# AND2x4 at the port drives it. On the routed top an AND in front of the port buffer took 50 ps, against 48
+# at the port, since the buffer's input comes slowly off a shared repeater.
+foreach {port running} [list req_ready $running_west miss_valid $running_west tex_valid $running_repeated] {
+    set net [$eco_block findNet $port]
+    if {$net eq "NULL" || [$eco_block findBTerm $port] eq "NULL"} {
+        error "port reset edit: no port net $port"
     }
-    set iterm [$owner findITerm $pin]
-    set data [eco_pin_net $owner $pin]
-    set cleared [eco_gate AND2x2 eco_port_reset_$port [list $data $running]]
-    dict set eco_near eco_port_reset_$port [list [$owner getName]]
-    lappend eco_redriven $data
-    $iterm disconnect
-    $iterm connect $cleared
+    set unit [odb::dbNet_create $eco_block eco_${port}_unit]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $unit
+    }
+    eco_gate AND2x4 eco_port_reset_$port [list $unit $running] $net
+    dict set eco_near eco_port_reset_$port [list $port]
+    lappend eco_redriven $net
 }
-puts "port reset edit: level [$level getName] from [$level_driver getName], [llength $eco_added] cells added"
+puts "port reset edit: [$running getName] from $register, [llength $eco_added] cells added"

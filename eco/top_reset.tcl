@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# the edit, each new cell put at the mean place of the cells that the edit names for it; start cells are
-# locked while the new ones are legalized
+# the edit, each new cell put at the mean place of the cells and ports that the edit names for it; start cells
+# are locked while the new ones are legalized
 global_route -start_incremental
 source eco/port_reset.tcl
 foreach inst $eco_added {
@@ -34,7 +34,8 @@ foreach inst $eco_added {
     set y 0
     set near [dict get $eco_near [$inst getName]]
     foreach name $near {
-        set box [[eco_inst $name] getBBox]
+        set bterm [$block findBTerm $name]
+        set box [expr {$bterm ne "NULL" ? [$bterm getBBox] : [[eco_inst $name] getBBox]}]
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
     }

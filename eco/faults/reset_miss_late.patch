@@ -1,12 +1,11 @@
-deliberate test bug: miss_valid is cleared by the core's reset alone, so a miss is sent at the edge that resets the miss table
---- a/build/reset/rtl/top/txd_miss_control.v
-+++ b/build/reset/rtl/top/txd_miss_control.v
-@@ -164,7 +164,7 @@
+deliberate test bug: miss_valid is not held low while core_rst is high, so a miss is sent at the edge that resets the miss table
+--- a/build/reset/rtl/top/txd_top.v
++++ b/build/reset/rtl/top/txd_top.v
+@@ -509,6 +509,6 @@
+   // that nothing transfers at that edge. The units inside see their own flops.
+   assign req_ready = intake_ready & ~core_rst;
+   assign tex_valid = collect_valid & ~core_rst;
+-  assign miss_valid = miss_send_valid & ~core_rst;
++  assign miss_valid = miss_send_valid;
  
-   // cleared one edge ahead of the miss table (port_rst)
-   always @(posedge clk_core) begin
--    if (core_rst | port_rst) begin
-+    if (core_rst) begin
-       miss_out_valid <= 1'b0;
-     end else begin
-       miss_out_valid <= (queued != 8'd0) | (miss_out_valid & ~miss_ready);
+ endmodule

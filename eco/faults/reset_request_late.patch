@@ -1,12 +1,12 @@
-deliberate test bug: req_ready is cleared by the core's reset alone, so a group is taken at the edge that resets the intake
---- a/build/reset/rtl/top/txd_intake.v
-+++ b/build/reset/rtl/top/txd_intake.v
-@@ -143,7 +143,7 @@
+deliberate test bug: req_ready is not held low while core_rst is high, so a group is taken at the edge that resets the intake
+--- a/build/reset/rtl/top/txd_top.v
++++ b/build/reset/rtl/top/txd_top.v
+@@ -507,7 +507,7 @@
  
-   // cleared one edge ahead of the intake's logic (port_rst)
-   always @(posedge clk_core) begin
--    if (core_rst | port_rst) begin
-+    if (core_rst) begin
-       ready <= 1'b0;
-     end else begin
-       ready <= intake_open & credit_ok & ~waiting_next & ~input_may_wait;
+   // Held low from the edge at which core_rst rises, one edge before it resets the logic behind the ports, so
+   // that nothing transfers at that edge. The units inside see their own flops.
+-  assign req_ready = intake_ready & ~core_rst;
++  assign req_ready = intake_ready;
+   assign tex_valid = collect_valid & ~core_rst;
+   assign miss_valid = miss_send_valid & ~core_rst;
+ 

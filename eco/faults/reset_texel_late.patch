@@ -1,12 +1,12 @@
-deliberate test bug: tex_valid is cleared by the core's reset alone, so a beat leaves at the edge that resets the output buffer
---- a/build/reset/rtl/top/txd_collect.v
-+++ b/build/reset/rtl/top/txd_collect.v
-@@ -178,7 +178,7 @@
+deliberate test bug: tex_valid is not held low while core_rst is high, so a beat leaves at the edge that resets the output buffer
+--- a/build/reset/rtl/top/txd_top.v
++++ b/build/reset/rtl/top/txd_top.v
+@@ -508,7 +508,7 @@
+   // Held low from the edge at which core_rst rises, one edge before it resets the logic behind the ports, so
+   // that nothing transfers at that edge. The units inside see their own flops.
+   assign req_ready = intake_ready & ~core_rst;
+-  assign tex_valid = collect_valid & ~core_rst;
++  assign tex_valid = collect_valid;
+   assign miss_valid = miss_send_valid & ~core_rst;
  
-   // cleared one edge ahead of the collect logic (port_rst)
-   always @(posedge clk_core) begin
--    if (core_rst | port_rst) begin
-+    if (core_rst) begin
-       out_valid <= 1'b0;
-     end else begin
-       out_valid <= complete | (out_valid & ~tex_ready);
+ endmodule
