@@ -69,21 +69,33 @@ dict set eco_near eco_port_reset_east [list $register]
 set running_repeated [eco_gate BUFx6f eco_port_reset_repeater [list $running_east]]
 dict set eco_near eco_port_reset_repeater [list eco_port_reset_east tex_valid]
 
-# Each port's net keeps only the port. Its driver and the units' loads move to a net of their own, and an
-# AND2x4 at the port drives it. On the routed top an AND in front of the port buffer took 50 ps, against 48
-# at the port, since the buffer's input comes slowly off a shared repeater.
+# Sign-off wants a buffer at every port. Where a buffer drives the port alone, as on the routed top, the AND
+# goes in front of it. Otherwise the port's net keeps only the port, its driver and the units' loads move to a
+# net of their own, and an AND2x4 drives the port. On the routed top an AND2x4 at the port cost req_ready's
+# path 48 ps, and an AND with a new port buffer 74 ps, against 50 ps in front of the old buffer.
 foreach {port running} [list req_ready $running_west miss_valid $running_west tex_valid $running_repeated] {
     set net [$eco_block findNet $port]
-    if {$net eq "NULL" || [$eco_block findBTerm $port] eq "NULL"} {
-        error "port reset edit: no port net $port"
+    if {$net eq "NULL" || [$eco_block findBTerm $port] eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        error "port reset edit: no driven port net $port"
     }
-    set unit [odb::dbNet_create $eco_block eco_${port}_unit]
-    foreach iterm [$net getITerms] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+        set iterm [$driver findITerm A]
+        set data [$iterm getNet]
+        set cleared [eco_gate AND2x2 eco_port_reset_$port [list $data $running]]
         $iterm disconnect
-        $iterm connect $unit
+        $iterm connect $cleared
+        dict set eco_near eco_port_reset_$port [list [$driver getName]]
+        lappend eco_redriven $data
+    } else {
+        set unit [odb::dbNet_create $eco_block eco_${port}_unit]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $unit
+        }
+        eco_gate AND2x4 eco_port_reset_$port [list $unit $running] $net
+        dict set eco_near eco_port_reset_$port [list $port]
+        lappend eco_redriven $net
     }
-    eco_gate AND2x4 eco_port_reset_$port [list $unit $running] $net
-    dict set eco_near eco_port_reset_$port [list $port]
-    lappend eco_redriven $net
 }
 puts "port reset edit: [$running getName] from $register, [llength $eco_added] cells added"
