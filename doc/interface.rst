@@ -159,15 +159,17 @@ Ports
      - Scan chains. Bits 4L+3:4L belong to lane L, bits 19:16 to the top's
        clk_core chains and bit 20 to its pclk chain.
 
-Every functional output is driven from a flop. Every functional input goes
-into a flop, with three exceptions. ``tex_ready`` and ``miss_ready`` drive the
-load enable of their own output register, the next state of ``tex_valid`` or
-``miss_valid`` and, for ``tex_ready``, the release of the output slot.
-``req_valid``, ``req_block`` and ``req_offset`` also select the wave-1 tag
-macro addresses. The APB inputs are decoded in the setup cycle into the
-response flops, the descriptor registers and the crossings' pending flags. A
-crossing request rises at the ``pclk`` edge after S, the edge that ends the
-setup phase.
+Every functional output is driven from a flop, except that ``req_ready``,
+``tex_valid`` and ``miss_valid`` are each their unit's flop ANDed with the
+inverse of the core's reset register, so that they are 0 while the core's reset
+is high. Every functional input goes into a flop, with three exceptions.
+``tex_ready`` and ``miss_ready`` drive the load enable of their own output
+register, the next state of ``tex_valid`` or ``miss_valid`` and, for
+``tex_ready``, the release of the output slot. ``req_valid``, ``req_block`` and
+``req_offset`` also select the wave-1 tag macro addresses. The APB inputs are
+decoded in the setup cycle into the response flops, the descriptor registers
+and the crossings' pending flags. A crossing request rises at the ``pclk`` edge
+after S, the edge that ends the setup phase.
 
 Handshakes
 ----------

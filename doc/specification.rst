@@ -458,10 +458,10 @@ periods plus the synchronizer setup to fit in one ``pclk`` period.
 
 ``rst_n`` is synchronized in the ``clk_core`` domain and registered once more
 into ``core_rst``, which resets the top's core logic and reaches the lanes as
-a registered synchronous reset. The flops that drive ``req_ready``,
-``tex_valid`` and ``miss_valid`` are also cleared by the synchronized level
-itself, one edge ahead of ``core_rst``, so that no port transfers at the edge
-that resets the logic behind it. ``presetn`` is synchronized in the ``pclk``
+a registered synchronous reset. ``req_ready``, ``tex_valid`` and
+``miss_valid`` leave the top through an AND with the inverse of ``core_rst``,
+so they are 0 from the edge at which ``core_rst`` rises, one edge before it
+resets the logic behind them, and no port transfers at that edge. ``presetn`` is synchronized in the ``pclk``
 domain the same way. Flops outside the synchronizers have synchronous reset or
 none, so every other flop has a scan equivalent. A four-phase handshake returns
 to idle when either side is reset, so no edge is invented or lost. The core
@@ -1021,75 +1021,82 @@ made by ``drc-reuse-top`` with the ECO lane's sealed run.
 Release 1.3.1
 -------------
 
-Release 1.3 cleared the flops that drive ``req_ready``, ``tex_valid`` and
-``miss_valid`` with ``core_rst``, which rises at the first ``clk_core`` edge
-after ``rst_n`` falls and resets the core's logic at the second. The three
-flops therefore held their last value up to the second edge, and a group, a
-beat and a miss could transfer at the edge that reset the intake, the output
-buffer and the miss table. The group was dropped and the miss forgotten. An L1
-that counted misses from the fall of ``rst_n`` answered that miss, and its
-fill could be taken for a new miss with the same id after the reset. Release
-1.3.1 clears the three flops with the synchronized level as well, which is
-the D input of the ``core_rst`` register, so that they are 0 from the first
-edge and no port transfers at the second. They are released with
-``core_rst``, as before. Every functional output is still driven from a flop,
-and no port budget changes. Nothing else about the function changes.
+Release 1.3 drove ``req_ready``, ``tex_valid`` and ``miss_valid`` straight
+from flops that ``core_rst`` clears. ``core_rst`` rises at the first
+``clk_core`` edge after ``rst_n`` falls and resets the core's logic at the
+second, so up to the second edge the three flops held their last value, and
+a group, a beat and a miss could transfer at the edge that reset the intake,
+the output buffer and the miss table. The group was dropped and the miss
+forgotten. An L1 that counted misses from the fall of ``rst_n`` answered that
+miss, and its fill could be taken for a new miss with the same id after the
+reset. Release 1.3.1 gates each of the three ports with the inverse of
+``core_rst`` at the top, so that they are 0 from the first edge after
+``rst_n`` falls and no port transfers at the second. The intake, collect and
+miss units keep their own flops and behave at the reset as in release 1.3.
+Nothing else about the function changes.
+
+Gating the flops' next state with the synchronized reset level instead, one
+edge ahead of ``core_rst``, kept every output on a flop, but it brought the
+raw reset to three more flops through the synchronizer's test-mode mux, where
+sign-off's crossing check takes each as the first stage of a synchronizer.
+The three outputs are now an AND of two flops, both clocked by ``clk_core``,
+and their port budgets are unchanged.
 
 Sources
 ~~~~~~~
 
-``eco/reset.patch`` holds the RTL change and ``eco/reset_tests.patch`` the
-test. ``make reset-source`` copies the sources to ``build/reset`` and applies
-release 1.3's two patches and these two. The lane's RTL is release 1.3's.
+``eco/reset.patch`` holds the RTL change (``rtl/top/txd_top.v``) and
+``eco/reset_tests.patch`` the test. ``make reset-source`` copies the sources
+to ``build/reset`` and applies release 1.3's two patches and these two. The
+lane's RTL is release 1.3's.
 
 Netlist edit
 ~~~~~~~~~~~~
 
 One script (``eco/port_reset.tcl``) makes the edit on the released
 synthesized top netlist, which becomes the ECO's reference netlist, and on
-the routed top. It finds the registers by name and adds seven cells, removing
-none. The synchronized level leaves the synchronizer in the middle of the
-spine. The intake and miss flops stand about 100 um west of it and the
-collect flop about 200 um east, and the level's path from ``rst_n`` is bound
-to one ``clk_core`` period from the tree's mean arrival, so each side has an
-inverter of its own and the long east side two repeaters.
+the routed top. Sign-off wants a buffer between every port and logic. On the
+routed top a port buffer drives each of the three ports alone, so the AND
+goes in front of it. In the synthesized netlist an inverter drives each port
+together with the units' loads, so the port's net keeps only the port, the
+driver and the loads move to a net of their own, and an ``AND2x4`` drives the
+port. The reset register stands in the middle of the spine, ``req_ready`` and
+``miss_valid`` leave at the west edge about 170 um from it and ``tex_valid``
+at the east edge about 225 um from it, so each side has a buffer of its own
+and the east side a repeater. No cell is removed.
 
-.. list-table::
+.. list-table:: Cells added to the routed top
    :header-rows: 1
    :widths: 16 10 74
 
    * - Cells
      - Count
      - Function
-   * - ``INVx3``
-     - 2
-     - Inverse of the D net of ``u_config.core_reset``, the synchronized reset
-       level, for the west and the east side
    * - ``BUFx6f``
-     - 2
-     - Repeaters of the east side, a third of the way apart
+     - 3
+     - The inverted output of ``u_config.core_reset`` to the west ports, to
+       the east port, and a repeater halfway east
    * - ``AND2x2``
      - 3
-     - The level's inverse with the old D net of ``u_miss.miss_out_valid``
-       and ``u_collect.out_valid``, and with input D of the AND4 that drives
-       ``u_intake.ready``
+     - In front of each port's buffer, from the unit's net and the inverted
+       ``core_rst``
 
-The AND4 in front of ``u_intake.ready`` takes the intake's late lookup path at
-its input A. With the gate at the flop's D pin that path kept 33 ps of setup
-slack in the ECO's own timing. At input D, which a register drives, the gate
-is off that path.
+In the ECO stage's own timing the AND costs ``req_ready``'s output path about
+50 ps, since the released flow reaches that port through five buffers over
+81 um and the gate must stand after the last of the units' own loads. An
+``AND2x4`` driving the port cost 48 ps but left the port without a buffer, and
+an AND with a new port buffer cost 74 ps.
 
 Top layout
 ~~~~~~~~~~
 
 The ECO builds in ``build/txd_top_reset`` from a copy of release 1.3's final
 top (``eco/top_reset.tcl``). The fill is removed, the edit is made, each new
-cell is placed at the mean place of the cells that it connects and legalized
-with every start cell locked, and the nets that gained or lost a pin are
-routed again incrementally. Antennas are checked, and the start's fill goes
-back wherever no new cell stands. No timing repair runs, since the new paths
-start at the reset synchronizer and have most of a period to spare. The lane,
-its views and its GDS are release 1.3's.
+cell is placed at the mean place of the cells and ports that the edit names
+for it and legalized with every start cell locked, and the nets that gained
+or lost a pin are routed again incrementally. Antennas are checked, and the
+start's fill goes back wherever no new cell stands. No timing repair runs.
+The lane, its views and its GDS are release 1.3's.
 
 Sign-off of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1100,8 +1107,8 @@ to the final layout, so the lane is frozen against release 1.3's final
 netlist (ports, netlist, clock tree and logic). ``signoff/txd_top_reset.toml``
 freezes ports, pins, pin order, outline, clock tree and placement against
 release 1.3's top DEF, proves the edited netlist against the fixed RTL and
-has three faults, each of which puts one port flop back on ``core_rst`` alone
-and must fail the bench. ``make signoff`` signs off releases 1.2.1 and 1.3,
+has three faults, each of which leaves one port ungated and must fail the
+bench. ``make signoff`` signs off releases 1.2.1 and 1.3,
 sums their final files and stamps, signs off release 1.3.1 at both levels,
 runs the own checks on its layouts and checks the sums.
 
@@ -1117,9 +1124,10 @@ from the edge that resets the core's logic, with a latency of 156 to 164
 cycles, so that such a fill lands after the first group of the reset has
 sent its eight misses on ids 0 to 7. Every texel of that group is checked.
 On release 1.3's RTL the test sees a transfer on each port at the second edge
-in every round and wrong texels; ``make reset-edge`` runs it on the fixed RTL
-at two and one texel pipes, and ``make reset-edge-before`` shows it failing on
-release 1.3's RTL.
+in every round, and wrong texels. ``make reset-edge`` runs it on the fixed RTL
+at two and one texel pipes, ``make reset-edge-before`` shows it failing on
+release 1.3's RTL, and ``make reset-edge-netlists`` runs it on both releases'
+final netlists.
 
 .. list-table:: Release 1.3.1 targets
    :header-rows: 1
@@ -1134,10 +1142,11 @@ release 1.3's RTL.
        those of release 1.3
    * - Top
      - Sign-off
-     - SIGNOFF PASS with ``frozen``, ``equiv``, ``rtl`` and the three faults
+     - SIGNOFF PASS with ``frozen``, ``equiv``, ``rtl``, ``crossings`` and the
+       three faults
    * - Top
      - Cells added
-     - The seven of the edit
+     - The six of the edit
    * - Top
      - Cells removed, resized or moved, fill not counted
      - 0

@@ -85,6 +85,21 @@ txd_top_eco,setup_slack_ns,0.043615
 txd_top_eco,synth_cells,23968
 txd_top_eco,timed_endpoints,35602
 txd_top_eco,wire_length_um,479592
+txd_top_reset,bench_resident_latency_cycles,14
+txd_top_reset,bench_texels_per_cycle,8
+txd_top_reset,cell_area_um2,5971.55
+txd_top_reset,core_area_um2,119960
+txd_top_reset,die_area_um2,121474
+txd_top_reset,excepted_endpoints,860
+txd_top_reset,exceptions,48
+txd_top_reset,hold_slack_ns,0.00741
+txd_top_reset,max_delays_ns,1.176
+txd_top_reset,period_ns,1.176
+txd_top_reset,power_mw,198.925
+txd_top_reset,setup_slack_ns,0.042371
+txd_top_reset,synth_cells,23974
+txd_top_reset,timed_endpoints,35602
+txd_top_reset,wire_length_um,480047
 txd_top_spare,bench_resident_latency_cycles,14
 txd_top_spare,bench_texels_per_cycle,8
 txd_top_spare,cell_area_um2,6040.35

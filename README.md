@@ -16,119 +16,143 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Status
 
-Release 1.4 adds spare-cell clusters to the release 1.3 layouts of both levels, so that a fix found after the
-base layers are frozen can be made in metal and vias only. The function, RTL, testbench and locked limits are
-release 1.3's. `eco/spare_stages.mk` builds `build/txd_lane_spare` (23 clusters, 374 spare and tie cells) and
-`build/txd_top_spare` (41 clusters, 658 cells) from copies of the 1.3 final databases; no start cell moved, only
-the tie nets were routed, with every other wire held, and no repair ran.
+Release 1.3.1 holds `req_ready`, `tex_valid` and `miss_valid` low from the first `clk_core` edge after `rst_n`
+falls, one edge before the core's reset clears the logic behind them, so that no port transfers at that edge.
+Release 1.3 could take a group, send a beat and send a miss at it, and a miss sent there could later be
+answered by a fill taken for a new miss with the same id. Each port is now its unit's flop ANDed with the
+inverse of the core's reset register, at the top. The change is an ECO on release 1.3's routed top (six
+cells, `eco/reset_stages.mk`, `build/txd_top_reset`); the lane is release 1.3's, unchanged.
 
-In the working checkout both spare configurations gave **SIGNOFF PASS** in their recorded runs (`txd_lane_spare`
-30 checks, `txd_top_spare` 30 checks, with `frozen`, `equiv` and `rtl`), at release 1.3's slacks and power to
-0.1 ps and 0.01 mW, and the own checks listed below pass on the spare layouts. Release 1.4 is **not yet signed
-off**: the specification's rule asks for one `make signoff` run from a clean checkout, which has not been made
-for 1.4, nor has the release hand-off (`signoff/pending`, row `release-1.4`), and flat timing misses its 1.4
-setup target by 2.0 ps through a change of its port reference (`flat-setup-spare`). The whole-die DRC of both
-spare levels found no marker outside the stock rules. Release
-1.3 (commit 6bfbdb3) and release 1.2.1 (commit 315ec8d) stay signed off; `make signoff-1.3` and
-`make signoff-1.2.1` rebuild and sign them off. The top's clock skew aim stays open (`skew-top`).
+In the working checkout both release 1.3.1 configurations gave **SIGNOFF PASS** in their recorded runs
+(`txd_lane_reset` 30 checks, `txd_top_reset` 31 checks, with `frozen`, `equiv`, `rtl`, `crossings`
+and three faults that each leave one port ungated), and the own checks pass on its layouts. Release 1.3.1 is
+**not yet signed off**: the specification's rule asks for one `make signoff` run from a clean checkout, which
+has not been made (`signoff/pending`, row `release-1.3.1`). Release 1.3 (commit 6bfbdb3) and release
+1.2.1 (commit 315ec8d) stay signed off; `make signoff-1.3` and `make signoff-1.2.1` rebuild and sign them off.
+Release 1.4, the spare cells, was built on release 1.3 and never released, and does not hold the port fix
+(section Release 1.4). The top's clock skew aim stays open (`skew-top`).
 
-Figures of release 1.4 below come from the recorded runs at commit d526d08 and later (`runs/signoff.csv`) and
-from the own checks in the same build; the run record is [runs/spare-1.4.rst](runs/spare-1.4.rst). Release
-1.3's figures are in its section.
+Figures of release 1.3.1 below come from the recorded runs at commit 3cc0b1b (`runs/signoff.csv`) and the own
+checks in the same build; the run record is [runs/reset-1.3.1.rst](runs/reset-1.3.1.rst). Release 1.3's
+figures are in its section.
 
 ## Targets and results
 
 Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, in both modes, with
-5% OCV, 35 ps setup and 8 ps hold uncertainty. Release 1.3's figure follows in parentheses where release 1.4
-has a target of its own.
+5% OCV, 35 ps setup and 8 ps hold uncertainty. Release 1.3's figure follows in parentheses where it differs.
 
-| Target | Specification | txd_lane (1.4) | txd_top (1.4) |
+| Target | Specification | txd_lane (1.3.1) | txd_top (1.3.1) |
 | --- | --- | --- | --- |
-| clk_core 850 MHz, setup slack at sign-off | >= 0; 1.4: lane +58.2, top +41.6 | +60.2 ps (+60.2) | +43.6 ps (+43.6) |
-| hold slack at sign-off, SS and FF, both modes | >= 0; 1.4: lane +7.8, top +5.4 | +9.8 ps (+9.8) | +7.4 ps (+7.4) |
-| Flat timing across the levels (own check) | >= 0; 1.4: SS setup +28.7, FF hold +5.4 | | func SS setup +26.7 ps (+30.7), **missed**; FF hold +7.4 ps (+7.4) |
-| Cells added by the spare step | spare and tie cells only | 374 (23 clusters) | 658 (41 clusters) |
-| Cells removed, resized, moved (fill aside) | 0 | 0, 0, 0 | 0, 0, 0 |
-| Nets rerouted | tie nets only, no clock net | 46, the tie nets; no other net changed | 82, the tie nets; no other net changed |
-| Spare reach from every standard cell (own spare check) | lane 25 um, top 30 um | 23.98 um (95th percentile 20.14) | 29.38 um (95th percentile 25.87) |
-| Hot spots, nearest cluster | 15 um | 11.25 um at worst (pipe 0 stage 10) | 13.76 um at worst (APB descriptors) |
-| Stage-10 capacity, two nearest clusters | 8 AND-capable gates, 4 delay cells | 8 and 4 at each pipe | n/a |
-| Spare and tie cell area | lane <= 50 um2 | 39.09 um2 | 69.50 um2 |
-| Partition utilization, spares counted | 52%, within 1 point | 52.8% (own floorplan check) | n/a |
-| Lane pins, spare views against flat timing (own check) | within 5 ps | every pin within 1.06 ps (1.06) | |
-| Power at the workload | lane <= 37.65 mW, top <= 199.51 mW | 37.572 mW (37.571) | 198.926 mW (198.925), lanes included |
+| clk_core 850 MHz, setup slack at sign-off | >= 0; 1.3.1: top +40 | +60.2 ps | +42.4 ps (+43.6) |
+| hold slack at sign-off, SS and FF, both modes | >= 0; 1.3.1: top +3 | +9.8 ps | +7.4 ps (+7.4) |
+| Flat timing across the levels (own check) | >= 0; 1.3.1: FF hold +3 | | func SS setup @FLAT_SETUP@ ps (+30.7); FF hold @FLAT_HOLD@ ps (+7.4) |
+| Transfers at the second `clk_core` edge after `rst_n` falls, port reset test | 0 | 0 | 0 on RTL at two and one texel pipes and on the final netlists (release 1.3: 36, with 7 wrong texels) |
+| Cells added by the ECO / removed, resized, moved | the edit's six / 0 | release 1.3's layout | 6 / 0, 0, 0 |
+| Power at the workload | lane <= 37.65 mW, top <= 199.51 mW | 37.571 mW | 198.925 mW (198.925), lanes included |
 | Static IR drop | lane 0.6%, top 1.9% | 0.49% (VDD), 0.43% (VSS) | 1.39% (VDD), 1.40% (VSS), lanes loaded |
 | Throughput, 2 texels per lane | 8 texels a cycle | 8.00 (bench workload) | same bench |
 | Request-to-texel latency, resident block | <= 14 cycles | 14 for one and two waves; 15 and 16 for three and four, missed (known limitation) | same bench |
-| DESC write edge, directed test | groups on both sides of the edge right | pass on RTL, 1.3 and 1.4 netlists | same bench |
-| SLVT instances | 0 | 0 (LVT 1,352, RVT 32,462) | 0 (LVT 6,516, RVT 31,499, own cells) |
+| DESC write edge, directed test | groups on both sides of the edge right | pass (RTL, 1.3 netlists) | same bench |
+| SLVT instances | 0 | 0 (LVT 1,352, RVT 32,462) | 0 |
 | Die area (goal) | lane <= 20,500 um2, top <= 127,000 um2 | 20,128 um2 | 121,474 um2 |
-| Clock skew at the level's own registers (sign-off parasitics) | top <= 45 ps SS, 30 ps FF | clock tree unchanged (frozen) | 61.0 / 41.6 ps on 1.2.1's tree, missed (see open items) |
-| Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (1.3's edited netlist) | 23,968 own |
+| Clock skew at the level's own registers (sign-off parasitics) | top <= 45 ps SS, 30 ps FF | | 61.0 / 41.6 ps on 1.2.1's tree, missed (see open items) |
+| Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (1.3's edited netlist) | 23,974 own |
 | SRAM macros | 34 | 6 x 4 | 10 |
-| DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 in 44 of 220 windows | 0 in 248 of 1,240 windows |
-| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,883 markers, all in stock rules) | 0 (1,185,491 markers, all in stock rules; the spare lane's sealed run reused) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults fail the bench | 29 of 30, 20 of 20 |
+| DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 | 0 |
+| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | @TOP_DRC@ |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults fail the bench | 29 of 30, 20 of 20; three planted faults fail the bench |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 
 ## Closed and open
 
-Closed in the working checkout (release 1.4):
+Closed in the working checkout (release 1.3.1):
 
-- txd_lane_spare and txd_top_spare, the spare configurations (locked limits unchanged, release 1.3's bench with
-  the DESC edge test on its case folder, the final netlist proved against release 1.3's RTL and synthesized
-  netlists): SIGNOFF PASS in their recorded runs, 30 checks each, with `frozen`, `equiv`, `rtl`, ten faults at
-  the lane and `levels` at the top on the spare lane's run.
-- `frozen` against the release 1.3 DEFs: ports, pins, pin order, outline, clock tree and placement unchanged;
-  374 and 658 cells added, none removed, resized or moved; the clock-tree item allows exactly the 23 and 43
-  spare flops named by the `except` patterns (DR-41); `nets_rerouted` 46 and 82, the tie nets. The spare
-  stage's own net comparison finds no other net changed (DR-46).
-- The own checks on the spare layouts: floorplan check (utilization 52.8%, chains with 23 and 41 tied spare
-  scan flops off them, 2 asynchronous spare flops at the top), scan shift through every chain, four-state,
-  Vt mix (no SLVT), the spare check (reach, hot spots, stage-10 capacity, crossing flops, area), flat FF hold.
-  `make spare-checks-bad` shows the chain, scan-shift and flow checks failing on a copy with one spare flop's
-  clock on a leaf net (DR-42), and the spare check fails with any lane cluster left out.
-- Whole-die DRC with the flow's deck: the spare lane 74,883 markers and the spare top with it 1,185,491 (the
-  spare lane's sealed run reused), all in stock rules and none in another. Against release 1.3's runs no
-  marker went and every added one is at the spare cells, in the device-level stock rules (LIG.LISD.S.7,
-  V0.S.1, LIG.S.4-5, GATE.S.1), with 4 each in M4.S.5, V1.S.4 and V5.M6.AUX.2 at the top
-  ([runs/spare-1.4.rst](runs/spare-1.4.rst)).
-- The directed DESC-write edge test passes on RTL, on the release 1.3 netlists and on the 1.4 netlists
-  (`make desc-edge-eco`, `make desc-edge-spare`), and fails with the expected edge moved a cycle either way.
-- Releases 1.2.1 and 1.3 stay as released: `make signoff` sums their final files and stamps before the spare
-  steps and checks them after.
+- txd_lane_reset and txd_top_reset, the release 1.3.1 configurations (locked limits unchanged, the patched
+  bench with the port reset test on its case folder, the final netlist proved against the fixed RTL and the
+  edited synthesized netlist): SIGNOFF PASS in their recorded runs, 30 and 31 checks, with `frozen`,
+  `equiv`, `rtl`, `crossings`, the lane's ten planted faults and the top's three.
+- `frozen`: the lane against release 1.3's final netlist (ports, netlist, clock tree, logic), its layout files
+  being release 1.3's; the top against release 1.3's DEF (ports, pins, pin order, outline, clock tree,
+  placement), with the six cells of the edit added and none removed, resized or moved.
+- The port reset test: no transfer at the second `clk_core` edge after `rst_n` falls and no wrong texel, on
+  the fixed RTL at two and one texel pipes and on the final netlists (`make reset-edge`, `make
+  reset-edge-netlists`); on release 1.3's RTL and netlists it fails with 36 transfers and 7 wrong texels, and
+  each of the three faults fails it on its own port alone.
+- The own checks on the 1.3.1 layouts (`make reset-own-checks`): floorplan and scan targets, scan shift
+  through every chain, four-state, Vt mix (no SLVT), flat timing.
+@DRC_CLOSED@
+- Releases 1.2.1 and 1.3 stay as released: `make signoff` sums their final files and stamps before the
+  release 1.3.1 steps and checks them after.
 
 Open and known weaknesses:
 
-- Release 1.4 has had no `make signoff` run from a clean checkout and no release hand-off; it is not signed off
-  until they pass (`signoff/pending`, row `release-1.4`).
-- Flat timing's SS setup is +26.7 ps against the 1.4 target of +28.7 ps (`signoff/pending`, row
-  `flat-setup-spare`). The worst path (`scan_in[15]` into a stage-9 scan input of `u_lane3`) has the same data
-  and clock times as on 1.3 to 0.1 ps; its port budget counts from the register nearest the mean clock
-  arrival over the top's and the lanes' registers, which moved from a lane 2 decoder register (late arrival
-  634.9 ps) to a lane 1 pipe register (638.9 ps) as the tie wiring changed lane clock arrivals by fractions of
-  a picosecond. Sign-off's hierarchical timing of the top, with the top's own reference register, is
-  unchanged (+43.6 ps).
-- Clusters are not one or two abutted rows as first planned: the 1.3 layouts' free space lies in gaps mostly
-  under 2 um, so a cluster spreads over several rows around its stacked ties (typically 2.3 by 2.2 um, the
-  largest about 10 by 2.7 um).
-- The top has 41 clusters where an open spine would take about 30, and two of them (4 and 41) stand 4 um
-  apart, so either alone could go.
+- Release 1.3.1 has had no `make signoff` run from a clean checkout and no release hand-off; it is not signed
+  off until they pass (`signoff/pending`, row `release-1.3.1`).
+- In the ECO stage's own timing the gate left `req_ready`'s output path +26.9 ps: the released flow reaches
+  that port through five buffers over 81 um, and the gate, which must stand after the last of the units' own
+  loads, adds about 50 ps there on the slow output of a shared repeater. Sign-off, whose port budgets count
+  from another reference register, puts that path outside its 20 worst (the worst is +42.4 ps).
+- The three handshake outputs are no longer single flops but an AND of the unit's flop and the core's reset
+  register. The reset register samples the asynchronously asserted reset level, as before, and now reaches
+  these ports through one gate one edge earlier than through the units' flops.
+- The port reset test's L1 answers misses taken from the second edge after `rst_n` falls, at 156 to 164
+  cycles; at 60 cycles such a late fill lands inside the tag sweep and is dropped on both releases. The
+  bench's locked port checker still checks the handshake outputs only from the third edge after `rst_n`
+  falls.
+- Release 1.4's spare cells are built on release 1.3 and do not hold the port fix; its own open items
+  (`release-1.4`, `flat-setup-spare`) stand (section Release 1.4).
 - The top's clock skew at its own registers misses the release aim of 45 and 30 ps (`skew-top`; 61.0 / 41.6 ps
-  on 1.2.1's tree, which 1.3 and 1.4 keep). The trials are in [runs/top-clock-skew.rst](runs/top-clock-skew.rst).
+  on 1.2.1's tree, which 1.3 and 1.3.1 keep). The trials are in [runs/top-clock-skew.rst](runs/top-clock-skew.rst).
 - Release 1.3's hold repair leaves the paths through the lane's ports as released; sign-off's hold there is
   +9.8 ps.
 - Equivalence: sign-off's `rtl` check of the lane rests on random cycles for 352 of its 22,417 compare points
   (multiply-add cones that synthesis rebuilds), none of them a changed register.
 - The texel pipes lean on LVT (with their LVT cells on RVT the worst pipe paths would miss by up to 216.6 ps on
   1.3; [runs/risk-analyses.rst](runs/risk-analyses.rst)).
-- The top's own logic is 23,968 cells against the hand-sum of 16,000; the locked cell limits (56,000 and
+- The top's own logic is 23,974 cells against the hand-sum of 16,000; the locked cell limits (56,000 and
   32,000) are twice the requirements' hand-sums.
 - The released flow scripts hold a few of the router's own options, which the tools' rule keeps in `tools/`
   ([tools/README.rst](tools/README.rst)); they stay as released because release 1.2.1 is rebuilt from them.
 - A tiled DRC run's KLayout processes stand in process groups of their own and end only on SIGKILL.
 
+## Release 1.3.1
+
+Release 1.3.1 is the port reset ECO on release 1.3 ([runs/reset-1.3.1.rst](runs/reset-1.3.1.rst)). The RTL
+change (`eco/reset.patch`) gates the three ports with the inverse of `core_rst` in `txd_top`; the units keep
+their own flops, so their behaviour at the reset is release 1.3's. The test (`eco/reset_tests.patch`) offers a
+group, a beat and eight misses at a minimum-length `rst_n` in twelve phases of both clocks, counts transfers at
+the second edge, and lets an L1 answer misses taken from that edge, so that a late fill would reach the first
+group after the reset. The edit (`eco/port_reset.tcl`) puts an AND in front of each port's buffer on a copy of
+release 1.3's routed top, fed from the reset register's inverted output by a buffer for each side of the spine
+and a repeater east.
+
+| Figure | txd_lane 1.3 | txd_lane 1.3.1 | txd_top 1.3 | txd_top 1.3.1 |
+| --- | --- | --- | --- | --- |
+| Setup / hold slack at sign-off | +60.2 / +9.8 ps | +60.2 / +9.8 ps | +43.6 / +7.4 ps | +42.4 / +7.4 ps |
+| Flat timing, SS setup / FF hold | | | +30.7 / +7.4 ps | @FLAT_SETUP@ / @FLAT_HOLD@ ps |
+| Transfers at the second edge / wrong texels, port reset test | 36 / 7 | 0 / 0 | 36 / 7 | 0 / 0 |
+| Cells added / removed / resized / moved | | 0 / 0 / 0 / 0 | | 6 / 0 / 0 / 0 |
+| Power at the workload | 37.571 mW | 37.571 mW | 198.925 mW | 198.925 mW |
+| Sign-off's cell area | 5,253 um2 | 5,253 um2 | 5,971 um2 | 5,972 um2 |
+| Wire length | 381,598 um | 381,598 um | 479,592 um | 480,047 um |
+| Whole-die DRC markers, all in stock rules | 74,596 | 74,596 | 1,183,835 | @TOP_DRC_COUNT@ |
+
+Release 1.3.1 is rebuilt from its commit, cloned beside the locked limits with an empty build folder: `make
+signoff SIGNOFF_FLAGS=--release` rebuilds and signs off releases 1.2.1 and 1.3, then builds and signs off
+1.3.1 with its own checks; then `make reset-boundary-timing`, `make eco-drc-lane reset-drc-reuse-top`, `make
+reset-analyses` and `make handoff`. Release 1.3 alone: `make signoff-1.3`, then the `eco-` targets of its
+section; release 1.2.1 alone: `make signoff-1.2.1`.
+
 ## Release 1.4
+
+Release 1.4 was built on release 1.3 and signed off only in the working checkout; it has not been released,
+and it does not hold release 1.3.1's port fix. `make signoff-1.4` builds and signs it off on release 1.3, and
+`make handoff HANDOFF_RELEASE=1.4` gives its views. It stays open in `signoff/pending` (`release-1.4`: no run
+from a clean checkout; `flat-setup-spare`: flat SS setup +26.7 ps against its target of +28.7 ps through a
+change of the port reference register). Its clusters are not one or two abutted rows as first planned, since
+the 1.3 layouts' free space lies in gaps mostly under 2 um, and the top has 41 clusters where an open spine
+would take about 30, two of them (4 and 41) 4 um apart. The spare check's figures (reach, hot spots, stage-10
+capacity, area) are in its run record.
 
 Release 1.4 adds spare-cell clusters to release 1.3 ([runs/spare-1.4.rst](runs/spare-1.4.rst)). Each cluster has
 two inverters, two NAND2, two NOR2, an AOI22, OAI22, AO22, XOR2 and buffer, two HB1xp67 delay cells, an SDFHx1
@@ -155,11 +179,10 @@ session that holds every other net's wiring, and the wiring is spliced back.
 | Hold margin asked (`make hold-margin`) | 12 ps | 13 ps | 14 ps | 12 ps |
 | Top's register skew SS / FF (`make clock-skew`) | | | 61.0 / 41.6 ps | 61.0 / 41.6 ps |
 
-Release 1.4 is rebuilt from its commit, cloned beside the locked limits with an empty build folder: `make
-signoff SIGNOFF_FLAGS=--release` rebuilds and signs off releases 1.2.1 and 1.3, then builds and signs off 1.4
-and runs its own checks; then `make spare-boundary-timing`, `make spare-drc-lane spare-drc-reuse-top`, `make
-spare-analyses` and `make handoff`. Release 1.3 alone: `make signoff-1.3`, then the `eco-` targets of its
-section; release 1.2.1 alone: `make signoff-1.2.1`.
+Release 1.4 is rebuilt from a clone beside the locked limits with an empty build folder: `make signoff-1.4
+SIGNOFF_FLAGS=--release` rebuilds and signs off releases 1.2.1 and 1.3, then builds and signs off 1.4 and runs
+its own checks; then `make spare-boundary-timing`, `make spare-drc-lane spare-drc-reuse-top`, `make
+spare-analyses` and `make handoff HANDOFF_RELEASE=1.4`.
 
 ## Release 1.3
 
@@ -330,18 +353,21 @@ coverage, two top mutants that no legal input reaches) are in the integration no
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, the top bench at one and three texel pipes (`make pipes-check`), sign-off function checks of both levels, of both ECO configurations and of both spare configurations, lane flow through global placement, equivalence of its netlist, floorplan check, early sign-off of both levels |
+| `make ci` | the test command: model self-test, the top bench at one and three texel pipes (`make pipes-check`), sign-off function checks of both levels, of both ECO configurations, of both spare configurations and of both release 1.3.1 configurations, lane flow through global placement, equivalence of its netlist, floorplan check, early sign-off of both levels |
 | `make kit` | run-time copy of the ASAP7 platform without SLVT cells, in `build/kit` |
 | `make place-lane`, `make finish-lane`, `make abstract-lane` | lane flow to placement, to GDS, and its views for the top (LEF, Liberty per corner, from the lane's sign-off parasitics) |
 | `make finish-top` | top flow to GDS, with the lane's views and GDS |
 | `make drc-lane`, `make drc-top` | the flow's KLayout rule deck on the whole GDS in tiles, 12 KLayout processes at a time, with one marker database and a count by rule in `reports/6_drc*`; fails on any rule outside `flow/common/drc_stock.txt`. `make drc-probe` checks the tiling on a cut of the lane with added errors; `make drc-reuse-top` gives the top's markers with the lanes' interiors taken from the lane's run, and `make drc-reuse-probe-top` checks that method on cuts with added errors |
-| `make signoff` | rebuilds both levels from a clean checkout, runs the lane's whole sign-off, writes its views, builds the top, runs its whole sign-off and the project's own checks, then the same for the release 1.3 ECO and for the release 1.4 spare cells, and checks that the later steps left the earlier releases' final files and stamps unchanged; `SIGNOFF_FLAGS=--release` applies the release bars; `make signoff-1.2.1` and `make signoff-1.3` stop after those releases |
+| `make signoff` | rebuilds both levels from a clean checkout, runs the lane's whole sign-off, writes its views, builds the top, runs its whole sign-off and the project's own checks, then the same for the release 1.3 ECO and for the release 1.3.1 ECO, and checks that the later steps left the earlier releases' final files and stamps unchanged; `SIGNOFF_FLAGS=--release` applies the release bars; `make signoff-1.2.1` and `make signoff-1.3` stop after those releases, and `make signoff-1.4` builds release 1.4's spare cells on release 1.3 in place of release 1.3.1 |
+| `make reset-source`, `make reset-top`, `make reset-signoff`, `make reset-own-checks` | release 1.3.1's patched copy in `build/reset`; its top from a copy of release 1.3's final top (`eco/reset_stages.mk`); the whole sign-off of both levels and the own checks (part of `make signoff`) |
+| `make reset-edge`, `make reset-edge-before`, `make reset-edge-netlists`, `make reset-function` | the port reset edge test on the fixed RTL at two and one texel pipes, on release 1.3's RTL (where it must fail) and on both releases' final netlists; lock, design and bench of both 1.3.1 configurations (in CI) |
+| `make reset-boundary-timing`, `make reset-analyses`, `make reset-drc-reuse-top`, `make reset-drc-diff` | the boundary check, the analyses and the top's whole-die DRC of release 1.3.1, and its markers against release 1.3's |
 | `make spare-lane`, `make spare-top`, `make spare-signoff`, `make spare-own-checks` | release 1.4's spare layouts from copies of the 1.3 final databases (`eco/spare_stages.mk`), their whole sign-off and own checks (part of `make signoff`) |
 | `make spare-check`, `make spare-checks-bad`, `make desc-edge-spare`, `make desc-edge-eco` | the spare check on both spare layouts; the own checks on a faulted copy of the spare lane, where they must fail; the DESC-write edge test on the 1.4 and 1.3 netlists |
 | `make spare-boundary-timing`, `make spare-analyses`, `make spare-drc-lane`, `make spare-drc-reuse-top`, `make spare-function` | the boundary check, analyses and whole-die DRC of the spare layouts; lock, design and bench of both spare configurations (in CI) |
 | `make inventory`, `make hold-margin`, `make clock-skew` | placed instances by kind, hold buffers by class and the Vt mix of each final layout; the flow's hold slack against sign-off's at every endpoint and the margin it calls for; the top's clock arrivals by register group on sign-off's parasitics |
 | `make own-checks`, `make boundary-timing`, `make analyses` | the project's own checks on the final layouts; lane pins' slack with views against flat timing; the analyses of the known risks |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, checked against `handoff/manifest.tsv`; release 1.4 with each level's spare list by default, `HANDOFF_RELEASE=1.3` or `1.2.1` for the earlier views |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, checked against `handoff/manifest.tsv`; release 1.3.1 by default, `HANDOFF_RELEASE=1.4` (with each level's spare list), `1.3` or `1.2.1` for the others |
 | `make eco-source` | release 1.3's copy in `build/eco`: the sources with `eco/rtl.patch` and `eco/tests.patch` applied, and the null case from the patched model |
 | `make eco-lane`, `make eco-top` | the ECO lane from a copy of the released lane's final database (`eco/lane_eco.tcl`), its views from its own sign-off parasitics, and the released top's GDS streamed again with it |
 | `make eco-signoff`, `make eco-own-checks` | the whole sign-off of both ECO levels and the project's own checks on them (part of `make signoff`) |
