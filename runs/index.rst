@@ -345,11 +345,29 @@ Runs
      - 0 (only the 82 tie nets routed)
      - sampled 0; whole die 0 outside the stock rules (1,185,491), the spare lane's sealed run reused
      - 41 clusters, 658 cells; flat SS setup +26.7 ps, under the 1.4 target of +28.7
+   * - Release 1.3.1, port reset ECO on the 1.3 top, ports held low by ``core_rst`` (``eco/reset_stages.mk``), recorded sign-off
+     - top
+     - sign-off
+     - +42.4
+     - 0
+     - +7.4
+     - 0 (10 nets routed)
+     - sampled 0; whole die not finished
+     - 6 cells added; two earlier forms failed ``crossings`` and ``electrical``
+   * - Release 1.3.1, release 1.3's lane under the fixed top RTL, recorded sign-off
+     - lane
+     - sign-off
+     - +60.2
+     - 0
+     - +9.8
+     - 0
+     - sampled 0; whole die 0 outside the stock rules (74,596, release 1.3's run)
+     - layout files of release 1.3
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``. Run records of release 1.2: ``outline-1.2.rst``, ``drc-reuse.rst`` and
 ``release-1.2.rst``; of release 1.2.1: ``release-1.2.1.rst`` and the section "Release 1.2 layouts and the
-port buffers" of ``boundary-timing.rst``; of release 1.3: ``eco-1.3.rst``; of release 1.4: ``spare-1.4.rst``.
+port buffers" of ``boundary-timing.rst``; of release 1.3: ``eco-1.3.rst``; of release 1.3.1: ``reset-1.3.1.rst``; of release 1.4: ``spare-1.4.rst``.
 
 RTL freeze is declared at commit 3b1de3b, the last change to ``rtl/``, after both levels were routed and run
 through sign-off; later RTL changes need a reason from a report, a review or a failing test. Release 1.3 leaves

@@ -137,6 +137,12 @@ stage's own extraction (func, SS); the flow's setup WNS on release 1.3's top is 
        +26.9 ps; ``miss_valid`` +43.3 ps
      - +26.9 ps
 
+.. figure:: images/txd_top_reset_cells.png
+
+   The six cells of the edit on the top, drawn by ``eco/eco_picture.py`` from the final DEF (its legend keeps
+   release 1.3's classes, which hold none of them): the buffers at the reset register, the repeater east and
+   an AND at each port's buffer.
+
 The last round is the release: six cells, 27 of the start's 875,433 fill cells removed, 10 nets routed
 again, no route violation and no antenna violation. ``req_ready`` leaves the intake's flop through five
 buffers placed by the released flow over 81 um, and the gate adds its 50 ps to that path. Taking the gate

@@ -45,7 +45,7 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner 
 | --- | --- | --- | --- |
 | clk_core 850 MHz, setup slack at sign-off | >= 0; 1.3.1: top +40 | +60.2 ps | +42.4 ps (+43.6) |
 | hold slack at sign-off, SS and FF, both modes | >= 0; 1.3.1: top +3 | +9.8 ps | +7.4 ps (+7.4) |
-| Flat timing across the levels (own check) | >= 0; 1.3.1: FF hold +3 | | func SS setup @FLAT_SETUP@ ps (+30.7); FF hold @FLAT_HOLD@ ps (+7.4) |
+| Flat timing across the levels (own check) | >= 0; 1.3.1: FF hold +3 | | func SS setup +28.6 ps (+30.7); FF hold +7.4 ps (+7.4) |
 | Transfers at the second `clk_core` edge after `rst_n` falls, port reset test | 0 | 0 | 0 on RTL at two and one texel pipes and on the final netlists (release 1.3: 36, with 7 wrong texels) |
 | Cells added by the ECO / removed, resized, moved | the edit's six / 0 | release 1.3's layout | 6 / 0, 0, 0 |
 | Power at the workload | lane <= 37.65 mW, top <= 199.51 mW | 37.571 mW | 198.925 mW (198.925), lanes included |
@@ -59,7 +59,7 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner 
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (1.3's edited netlist) | 23,974 own |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 | 0 |
-| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | @TOP_DRC@ |
+| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | not finished (`drc-top-reset`) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults fail the bench | 29 of 30, 20 of 20; three planted faults fail the bench |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 
@@ -80,7 +80,6 @@ Closed in the working checkout (release 1.3.1):
   each of the three faults fails it on its own port alone.
 - The own checks on the 1.3.1 layouts (`make reset-own-checks`): floorplan and scan targets, scan shift
   through every chain, four-state, Vt mix (no SLVT), flat timing.
-@DRC_CLOSED@
 - Releases 1.2.1 and 1.3 stay as released: `make signoff` sums their final files and stamps before the
   release 1.3.1 steps and checks them after.
 
@@ -88,6 +87,8 @@ Open and known weaknesses:
 
 - Release 1.3.1 has had no `make signoff` run from a clean checkout and no release hand-off; it is not signed
   off until they pass (`signoff/pending`, row `release-1.3.1`).
+- The whole-die DRC of release 1.3.1's top had not finished when these figures were recorded
+  (`drc-top-reset`); sign-off's sampled DRC passed on 248 of its 1,240 windows.
 - In the ECO stage's own timing the gate left `req_ready`'s output path +26.9 ps: the released flow reaches
   that port through five buffers over 81 um, and the gate, which must stand after the last of the units' own
   loads, adds about 50 ps there on the slow output of a shared repeater. Sign-off, whose port budgets count
@@ -129,13 +130,13 @@ and a repeater east.
 | Figure | txd_lane 1.3 | txd_lane 1.3.1 | txd_top 1.3 | txd_top 1.3.1 |
 | --- | --- | --- | --- | --- |
 | Setup / hold slack at sign-off | +60.2 / +9.8 ps | +60.2 / +9.8 ps | +43.6 / +7.4 ps | +42.4 / +7.4 ps |
-| Flat timing, SS setup / FF hold | | | +30.7 / +7.4 ps | @FLAT_SETUP@ / @FLAT_HOLD@ ps |
+| Flat timing, SS setup / FF hold | | | +30.7 / +7.4 ps | +28.6 / +7.4 ps |
 | Transfers at the second edge / wrong texels, port reset test | 36 / 7 | 0 / 0 | 36 / 7 | 0 / 0 |
 | Cells added / removed / resized / moved | | 0 / 0 / 0 / 0 | | 6 / 0 / 0 / 0 |
 | Power at the workload | 37.571 mW | 37.571 mW | 198.925 mW | 198.925 mW |
 | Sign-off's cell area | 5,253 um2 | 5,253 um2 | 5,971 um2 | 5,972 um2 |
 | Wire length | 381,598 um | 381,598 um | 479,592 um | 480,047 um |
-| Whole-die DRC markers, all in stock rules | 74,596 | 74,596 | 1,183,835 | @TOP_DRC_COUNT@ |
+| Whole-die DRC markers, all in stock rules | 74,596 | 74,596 | 1,183,835 | not finished |
 
 Release 1.3.1 is rebuilt from its commit, cloned beside the locked limits with an empty build folder: `make
 signoff SIGNOFF_FLAGS=--release` rebuilds and signs off releases 1.2.1 and 1.3, then builds and signs off
