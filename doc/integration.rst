@@ -164,6 +164,10 @@ asserted alone in traffic. At power-up both can be asserted together.
   least the minimum length before ``rst_n`` rises. ``pclk`` must run
   throughout a core reset, because the APB side aborts waiting accesses and
   withdraws its crossing requests on its own edges.
+* ``req_ready``, ``tex_valid`` and ``miss_valid`` are 0 from the first
+  ``clk_core`` edge after ``rst_n`` falls, one edge before the block's logic
+  is reset. A group or miss can still transfer at that first edge and is
+  then dropped by the reset, and a beat that transfers there is complete.
 * After ``rst_n`` rises the block sweeps its 512 tags (64 cycles) and takes
   the descriptor table from the APB side, then raises ``req_ready``.
   Requests offered before that are simply not taken.
