@@ -1021,26 +1021,16 @@ made by ``drc-reuse-top`` with the ECO lane's sealed run.
 Release 1.3.1
 -------------
 
-Release 1.3 drove ``req_ready``, ``tex_valid`` and ``miss_valid`` straight
-from flops that ``core_rst`` clears. ``core_rst`` rises at the first
-``clk_core`` edge after ``rst_n`` falls and resets the core's logic at the
-second, so up to the second edge the three flops held their last value, and
-a group, a beat and a miss could transfer at the edge that reset the intake,
-the output buffer and the miss table. The group was dropped and the miss
-forgotten. An L1 that counted misses from the fall of ``rst_n`` answered that
-miss, and its fill could be taken for a new miss with the same id after the
-reset. Release 1.3.1 gates each of the three ports with the inverse of
-``core_rst`` at the top, so that they are 0 from the first edge after
-``rst_n`` falls and no port transfers at the second. The intake, collect and
-miss units keep their own flops and behave at the reset as in release 1.3.
-Nothing else about the function changes.
-
-Gating the flops' next state with the synchronized reset level instead, one
-edge ahead of ``core_rst``, kept every output on a flop, but it brought the
-raw reset to three more flops through the synchronizer's test-mode mux, where
-sign-off's crossing check takes each as the first stage of a synchronizer.
-The three outputs are now an AND of two flops, both clocked by ``clk_core``,
-and their port budgets are unchanged.
+Release 1.3.1 holds ``req_ready``, ``tex_valid`` and ``miss_valid`` at 0 from
+the first ``clk_core`` edge after ``rst_n`` falls, so that no port transfers
+at the second, where ``core_rst`` resets the logic behind them. Each port is
+its unit's flop ANDed with the inverse of ``core_rst`` at the top. The units
+keep their own flops and behave at the reset as in release 1.3. The gate takes
+``core_rst`` rather than the synchronized level ahead of it, because a flop
+that samples that level counts as the first stage of a reset synchronizer.
+The three outputs are therefore an AND of two flops clocked by ``clk_core``,
+and their port budgets are unchanged. Nothing else about the function
+changes.
 
 Sources
 ~~~~~~~
@@ -1083,9 +1073,7 @@ and the east side a repeater. No cell is removed.
 
 In the ECO stage's own timing the AND costs ``req_ready``'s output path about
 50 ps, since the released flow reaches that port through five buffers over
-81 um and the gate must stand after the last of the units' own loads. An
-``AND2x4`` driving the port cost 48 ps but left the port without a buffer, and
-an AND with a new port buffer cost 74 ps.
+81 um and the gate must stand after the last of the units' own loads.
 
 Top layout
 ~~~~~~~~~~
