@@ -80,6 +80,8 @@ Closed in the working checkout (release 1.3.1):
   each of the three faults fails it on its own port alone.
 - The own checks on the 1.3.1 layouts (`make reset-own-checks`): floorplan and scan targets, scan shift
   through every chain, four-state, Vt mix (no SLVT), flat timing.
+- `make handoff HANDOFF_UPDATE=1` wrote release 1.3.1's 37 views into `handoff/manifest.tsv`. The lane's 18
+  views, rebuilt here from an empty build folder, compare equal to release 1.3's entries.
 - Releases 1.2.1 and 1.3 stay as released: `make signoff` sums their final files and stamps before the
   release 1.3.1 steps and checks them after.
 
