@@ -352,7 +352,7 @@ Runs
      - 0
      - +7.4
      - 0 (10 nets routed)
-     - sampled 0; whole die not finished
+     - sampled 0; whole die stopped at 168 of 242 tiles
      - 6 cells added; two earlier forms failed ``crossings`` and ``electrical``
    * - Release 1.3.1, release 1.3's lane under the fixed top RTL, recorded sign-off
      - lane

@@ -59,7 +59,7 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner 
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (1.3's edited netlist) | 23,974 own |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 | 0 |
-| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | not finished (`drc-top-reset`) |
+| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | stopped unfinished (`drc-top-reset`) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults fail the bench | 29 of 30, 20 of 20; three planted faults fail the bench |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 
@@ -89,8 +89,8 @@ Open and known weaknesses:
 
 - Release 1.3.1 has had no `make signoff` run from a clean checkout and no release hand-off; it is not signed
   off until they pass (`signoff/pending`, row `release-1.3.1`).
-- The whole-die DRC of release 1.3.1's top had not finished when these figures were recorded
-  (`drc-top-reset`); sign-off's sampled DRC passed on 248 of its 1,240 windows.
+- The whole-die DRC of release 1.3.1's top was stopped unfinished, at 168 of its 242 tiles, so that the work
+  could land (`drc-top-reset`); sign-off's sampled DRC passed on 248 of its 1,240 windows.
 - In the ECO stage's own timing the gate left `req_ready`'s output path +26.9 ps: the released flow reaches
   that port through five buffers over 81 um, and the gate, which must stand after the last of the units' own
   loads, adds about 50 ps there on the slow output of a shared repeater. Sign-off, whose port budgets count
@@ -138,7 +138,7 @@ and a repeater east.
 | Power at the workload | 37.571 mW | 37.571 mW | 198.925 mW | 198.925 mW |
 | Sign-off's cell area | 5,253 um2 | 5,253 um2 | 5,971 um2 | 5,972 um2 |
 | Wire length | 381,598 um | 381,598 um | 479,592 um | 480,047 um |
-| Whole-die DRC markers, all in stock rules | 74,596 | 74,596 | 1,183,835 | not finished |
+| Whole-die DRC markers, all in stock rules | 74,596 | 74,596 | 1,183,835 | stopped unfinished |
 
 Release 1.3.1 is rebuilt from its commit, cloned beside the locked limits with an empty build folder: `make
 signoff SIGNOFF_FLAGS=--release` rebuilds and signs off releases 1.2.1 and 1.3, then builds and signs off
