@@ -199,3 +199,13 @@ recorded: the flops cleared by the level (``crossings``, above) and the AND2x4 a
    * - Transfers at the second edge / wrong texels, port reset test
      - 36 / 7
      - 0 / 0
+
+Not run or unfinished
+---------------------
+
+- The top's whole-die DRC (``make reset-drc-reuse-top``) accepted release 1.3's sealed lane run and was stopped
+  at 168 of its 242 tiles so that the work could land (all 48 die tiles, 16 of 40 band tiles, 104 of 154
+  latchup tiles); no marker was judged. Sign-off's sampled DRC passed.
+- No ``make signoff`` run from a clean checkout has been made for release 1.3.1.
+- ``make reset-analyses`` (hold margin, inventory, clock skew) was not run. The top's clock tree is release
+  1.3's, unchanged by ``frozen``.
