@@ -200,6 +200,21 @@ recorded: the flops cleared by the level (``crossings``, above) and the AND2x4 a
      - 36 / 7
      - 0 / 0
 
+Own checks
+----------
+
+``make reset-own-checks`` passes on the 1.3.1 layouts: the floorplan check (top utilization 17.1%, 7,914
+flops on 5 chains), the Vt mix (no SLVT), the port reset test on RTL and on both releases' final netlists,
+four-state on RTL and netlist, scan shift through every chain of both levels, and flat timing::
+
+   flat timing func ss: PASS, setup 28.6 ps, hold 14.2 ps
+   flat timing func ff: PASS, setup 299.5 ps, hold 7.4 ps
+
+The flat worst path is ``scan_in[15]`` into a stage-9 register of ``u_lane3`` (release 1.3: +30.7 ps).
+``make reset-boundary-timing`` passes with every lane pin within 1.07 ps (``u_lane3/texel_valid[0]``, func
+SS setup). ``make handoff HANDOFF_UPDATE=1`` wrote the 37 views; the lane's 18 compare equal to release 1.3's
+manifest entries.
+
 Not run or unfinished
 ---------------------
 

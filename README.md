@@ -50,6 +50,7 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner 
 | Cells added by the ECO / removed, resized, moved | the edit's six / 0 | release 1.3's layout | 6 / 0, 0, 0 |
 | Power at the workload | lane <= 37.65 mW, top <= 199.51 mW | 37.571 mW | 198.925 mW (198.925), lanes included |
 | Static IR drop | lane 0.6%, top 1.9% | 0.49% (VDD), 0.43% (VSS) | 1.39% (VDD), 1.40% (VSS), lanes loaded |
+| Lane pins, views against flat timing (own check) | within 5 ps | every pin within 1.07 ps (1.06) | |
 | Throughput, 2 texels per lane | 8 texels a cycle | 8.00 (bench workload) | same bench |
 | Request-to-texel latency, resident block | <= 14 cycles | 14 for one and two waves; 15 and 16 for three and four, missed (known limitation) | same bench |
 | DESC write edge, directed test | groups on both sides of the edge right | pass (RTL, 1.3 netlists) | same bench |
@@ -79,7 +80,8 @@ Closed in the working checkout (release 1.3.1):
   reset-edge-netlists`); on release 1.3's RTL and netlists it fails with 36 transfers and 7 wrong texels, and
   each of the three faults fails it on its own port alone.
 - The own checks on the 1.3.1 layouts (`make reset-own-checks`): floorplan and scan targets, scan shift
-  through every chain, four-state, Vt mix (no SLVT), flat timing.
+  through every chain, four-state, Vt mix (no SLVT), flat timing. `make reset-boundary-timing` passes: every
+  lane pin within 1.07 ps of flat timing.
 - `make handoff HANDOFF_UPDATE=1` wrote release 1.3.1's 37 views into `handoff/manifest.tsv`. The lane's 18
   views, rebuilt here from an empty build folder, compare equal to release 1.3's entries.
 - Releases 1.2.1 and 1.3 stay as released: `make signoff` sums their final files and stamps before the
