@@ -363,6 +363,18 @@ Runs
      - 0
      - sampled 0; whole die 0 outside the stock rules (74,596, release 1.3's run)
      - layout files of release 1.3
+   * - Release 1.3.1, new clone of 4302623 beside the locked limits, ``make signoff SIGNOFF_FLAGS=--release``
+       (1.2.1, 1.3 and 1.3.1), whole-die DRC of the lane and the top, boundary timing, analyses, hand-off
+     - both
+     - sign-off, DRC
+     - +61.1 / +43.5 (1.2.1), +60.2 / +43.6 (1.3), +60.2 / +42.4 (1.3.1)
+     - 0
+     - +9.3 / +7.4 (1.2.1), +9.8 / +7.4 (1.3), +9.8 / +7.4 (1.3.1)
+     - 0
+     - lane whole die: 0 outside the stock rules (74,596); top whole die: 0 outside the stock rules
+       (1,183,854), the lane's sealed run reused
+     - SIGNOFF PASS on all six configurations, figures the same as the records; boundary check 1.07 ps;
+       hand-off 37 views match the manifest
 
 Both levels' recorded whole runs gave SIGNOFF PASS; their figures are in ``signoff.csv``, written by
 ``signoff run --record``. Run records of release 1.2: ``outline-1.2.rst``, ``drc-reuse.rst`` and

@@ -1,5 +1,5 @@
 Release 1.3.1: port handshakes cleared ahead of the core reset
-=============================================================
+==============================================================
 
 Release 1.3 cleared the flops behind ``req_ready`` (``u_intake.ready``), ``tex_valid``
 (``u_collect.out_valid``) and ``miss_valid`` (``u_miss.miss_out_valid``) with ``core_rst``. ``core_rst`` is
@@ -215,12 +215,136 @@ The flat worst path is ``scan_in[15]`` into a stage-9 register of ``u_lane3`` (r
 SS setup). ``make handoff HANDOFF_UPDATE=1`` wrote the 37 views; the lane's 18 compare equal to release 1.3's
 manifest entries.
 
-Not run or unfinished
----------------------
+Release 1.3.1 run
+-----------------
 
-- The top's whole-die DRC (``make reset-drc-reuse-top``) accepted release 1.3's sealed lane run and was stopped
-  at 168 of its 242 tiles so that the work could land (all 48 die tiles, 16 of 40 band tiles, 104 of 154
-  latchup tiles); no marker was judged. Sign-off's sampled DRC passed.
-- No ``make signoff`` run from a clean checkout has been made for release 1.3.1.
-- ``make reset-analyses`` (hold margin, inventory, clock skew) was not run. The top's clock tree is release
-  1.3's, unchanged by ``frozen``.
+Commit 4302623 was cloned into a new folder beside the working checkout, with an empty build folder under
+``/var/cache``. There ``make signoff SIGNOFF_FLAGS=--release`` ran, the only sign-off run on the machine, for 3 h 2 min: it rebuilt release
+1.2.1 at both levels, signed it off and ran its own checks, built release 1.3's ECO on it, signed off both
+ECO levels and ran their own checks, built release 1.3.1's top from a copy of release 1.3's, signed off both
+release 1.3.1 configurations and ran the own checks on them, and checked that the release 1.3.1 steps left
+the 54 final files and stamps of releases 1.2.1 and 1.3 unchanged. The ECO lane's whole-die DRC ran beside
+the sign-off once its GDS existed, and the top's once release 1.3.1's top GDS existed; the boundary check,
+the analyses and the hand-off ran after the sign-off. ``scripts/gds_same.py`` finds the release run's GDS of
+the ECO lane (6,698,703 records) and of the 1.3.1 top (19,178,214 records) equal to the working checkout's
+record by record, apart from dates, so the picture above and the working runs' figures are of the same
+layouts.
+
+.. list-table:: Verdicts
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - ``signoff run signoff/txd_lane.toml --release``, ``signoff/txd_top.toml --release``
+     - SIGNOFF PASS, 29 and 30 checks; ``lock`` 3 of 3, ``record`` 16 of 16 and 17 of 17 the same
+     - 3 h 2 min for ``make signoff`` in all
+   * - Own checks of release 1.2.1
+     - all pass: lane utilization 52.4%, top 17.1%, 0 SLVT, four-state, scan shift, flat func SS setup
+       +31.4 ps, FF hold +7.4 ps
+     -
+   * - ``signoff run signoff/txd_lane_eco.toml --release``, ``signoff/txd_top_eco.toml --release``
+     - SIGNOFF PASS, 31 and 31 checks; ``record`` 16 of 16 and 17 of 17 the same
+     -
+   * - Own checks of release 1.3
+     - all pass: flat func SS setup +30.7 ps, FF hold +7.4 ps; the 35 final files and stamps of release
+       1.2.1 unchanged by the ECO steps
+     -
+   * - ``signoff run signoff/txd_lane_reset.toml --release``
+     - SIGNOFF PASS, 31 checks (the working run's 30, and ``record``, not applicable in the working run that
+       wrote the record): ``frozen``
+       0 changes, ``equiv``, ``rtl``, ten faults, setup +60.2 ps, hold +9.8 ps, 37.571 mW, mutants 29 of 30
+       and 19 of 20, ``record`` 16 of 16 the same
+     -
+   * - ``signoff run signoff/txd_top_reset.toml --release``
+     - SIGNOFF PASS, 32 checks: ``frozen`` 6 added, 0 removed, resized or moved, 10 nets routed again;
+       ``equiv``, ``rtl``, ``crossings`` 8 of 8, three faults, setup +42.4 ps, hold +7.4 ps, 198.925 mW,
+       IR 1.394% / 1.397%, mutants 29 of 30 and 20 of 20, coverage 99.4% / 98.8%, sampled DRC on 248 of
+       1,240 windows, ``record`` 17 of 17 the same
+     -
+   * - Own checks of release 1.3.1 (``make reset-own-checks``)
+     - all pass: floorplan and chains (7,914 flops on 5 chains), 0 SLVT, port reset test on the fixed RTL
+       at two and one texel pipes and on the 1.3.1 final netlists 0 transfers / 0 wrong texels, on release
+       1.3's final netlists 36 / 7 (fails as required), four-state, scan shift, flat func SS setup +28.6 ps,
+       FF hold +7.4 ps
+     -
+   * - Released builds (``sha256sum -c`` in ``make signoff``)
+     - the 54 final files and stamps of releases 1.2.1 and 1.3 unchanged by the release 1.3.1 steps
+     -
+   * - ``make -f eco/stages.mk LEVEL=lane drc`` (4 and 2 processes, beside the sign-off)
+     - 16 tiles, 74,596 markers, all in stock rules
+     - 50 minutes
+   * - ``make -f eco/reset_stages.mk drc-reuse`` (8 and 6 processes, beside the sign-off, then beside the
+       boundary check and the analyses)
+     - 242 tiles, 1,183,854 markers, all in stock rules, 0 in other rules (258 rules run); release 1.3's
+       top gave 1,183,835
+     - 169 minutes (72,126 tile seconds)
+   * - ``make -j 3 reset-boundary-timing``
+     - BOUNDARY TIMING PASS: 9,696 slacks within 5 ps, the largest difference 1.07 ps
+       (``u_lane3/texel_valid[0]``, SS setup), as in the working checkout
+     - 48 minutes
+   * - ``make reset-analyses``
+     - hold margin asks 12 ps at both levels (the repair used 12); keep-out PASS; top clock skew at its
+       7,556 registers 61.0 ps SS (583.5 to 644.5 ps) and 41.6 ps FF (319.5 to 361.1 ps), as on 1.3;
+       inventory: top 1,838 hold buffers, 6,516 LVT, the six ``eco_port_reset_*`` cells; lane 1,550 hold
+       buffers, 1,352 LVT; 0 SLVT
+     - 25 minutes
+   * - ``make handoff``
+     - HANDOFF CHECK PASS: 37 views match ``handoff/manifest.tsv`` (written in the working checkout)
+     - 1 minute
+
+The lane DRC, the top DRC and ``make handoff`` were started through the stage files and the hand-off rule
+directly. ``make eco-drc-lane reset-drc-reuse-top``, run after them, rebuilt nothing: it recomputed the stages' sums and the
+lane run's seal, found them unchanged and ended in 7 s.
+
+The top's DRC log shows the seal taken::
+
+  drc reuse: build/txd_lane_eco/reports/6_drc.lyrdb is the sealed run of build/txd_lane_eco/6_final.gds (f5be5e2a0da3), with this deck and tiling
+  drc reuse: txd_lane in 6_final.gds equals build/txd_lane_eco/6_final.gds: 166 cells, 458420 shapes, the same geometry on every layer (20139 shapes held twice in the top's copies, which DRC merges), in 11 s
+  drc reuse: band 2.256 um; 71 outputs run on the whole die, 193 take the lane interiors from the lane's run; ACTIVE.LUP.1 runs on the whole die
+  drc reuse: 242 tiles, 72126 tile seconds, in 10130 s; markers 1183854, of which 179328 from the lane's run and 0 joined from parts (0 parts from the lane's run)
+
+and its summary::
+
+  rule                      markers  class
+  V7.M8.AUX.2                690102  stock
+  V5.M6.AUX.2                174291  stock
+  V4.M5.AUX.2                140366  stock
+  V2.M3.AUX.2                 47352  stock
+  M1.S.2                      38919  stock
+  LIG.S.4-5                   35285  stock
+  V6.M7.AUX.2                 30190  stock
+  M4.S.5                      16858  stock
+  M5.S.5                       6040  stock
+  LIG.LISD.S.7                 2072  stock
+  V0.S.1                       1009  stock
+  GATE.S.1                      898  stock
+  M4.S.3                        276  stock
+  M4.S.4                        136  stock
+  V1.S.4                         40  stock
+  LIG.SDT.S.8                    20  stock
+
+  rules run 258, markers 1183854, in stock rules 1183854, in other rules 0
+
+The lane interiors give the same 179,328 markers as in release 1.3's run, so the 19 markers more than release
+1.3's lie in the tiles that run on the whole die or in the lanes' edge band, where the six cells and the ten
+rerouted nets stand; they were not placed marker by marker (below).
+
+Not run
+-------
+
+- ``make reset-drc-diff`` (the top's markers against release 1.3's, marker by marker, rule and lane) needs
+  release 1.3's top whole-die report in the same build folder, which the release run does not make; it was
+  not run, and which rules the 19 added markers fall in is not known. Release 1.3's top gave 1,183,835
+  markers, all in stock rules (its release run).
+
+Verdict
+-------
+
+Release 1.3.1 (commit 4302623) meets the specification's sign-off rule: ``txd_lane``, ``txd_top``,
+``txd_lane_eco``, ``txd_top_eco``, ``txd_lane_reset`` and ``txd_top_reset`` gave SIGNOFF PASS in one
+``make signoff`` run from a clean checkout, every own check passed on the 1.3.1 layouts, the whole-die DRC of
+the lane and of the top found no marker outside the stock rules, the boundary check passed and the hand-off's
+37 views match the manifest. Every target of the specification's section "Release 1.3.1" is met. The top's
+clock skew at its own registers (61.0 ps SS, 41.6 ps FF) still misses the aim of 45 and 30 ps, as in releases
+1.2.1 and 1.3, and stays in ``signoff/pending``.

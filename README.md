@@ -23,18 +23,20 @@ answered by a fill taken for a new miss with the same id. Each port is now its u
 inverse of the core's reset register, at the top. The change is an ECO on release 1.3's routed top (six
 cells, `eco/reset_stages.mk`, `build/txd_top_reset`); the lane is release 1.3's, unchanged.
 
-In the working checkout both release 1.3.1 configurations gave **SIGNOFF PASS** in their recorded runs
-(`txd_lane_reset` 30 checks, `txd_top_reset` 31 checks, with `frozen`, `equiv`, `rtl`, `crossings`
-and three faults that each leave one port ungated), and the own checks pass on its layouts. Release 1.3.1 is
-**not yet signed off**: the specification's rule asks for one `make signoff` run from a clean checkout, which
-has not been made (`signoff/pending`, row `release-1.3.1`). Release 1.3 (commit 6bfbdb3) and release
-1.2.1 (commit 315ec8d) stay signed off; `make signoff-1.3` and `make signoff-1.2.1` rebuild and sign them off.
+Release 1.3.1 is commit 4302623 and is **signed off** by the specification's rule. One `make signoff
+SIGNOFF_FLAGS=--release` run from a clean clone of that commit gave **SIGNOFF PASS** at every level of releases
+1.2.1, 1.3 and 1.3.1 (`txd_lane_reset` 31 checks, `txd_top_reset` 32 checks, with `frozen`, `equiv`, `rtl`,
+`crossings`, `record` and three faults that each leave one port ungated), the own checks passed, and the
+whole-die DRC of the lane and of the top found no marker outside the stock rules. Release 1.3 (commit 6bfbdb3)
+and release 1.2.1 (commit 315ec8d) stay signed off; `make signoff-1.3` and `make signoff-1.2.1` rebuild and
+sign them off.
 Release 1.4, the spare cells, was built on release 1.3 and never released, and does not hold the port fix
 (section Release 1.4). The top's clock skew aim stays open (`skew-top`).
 
-Figures of release 1.3.1 below come from the recorded runs at commit 3cc0b1b (`runs/signoff.csv`) and the own
-checks in the same build; the run record is [runs/reset-1.3.1.rst](runs/reset-1.3.1.rst). Release 1.3's
-figures are in its section.
+Figures of release 1.3.1 below come from its release run, of commit 4302623 in a new clone with an empty
+build folder; its sign-off figures equal the recorded runs at commit 3cc0b1b (`runs/signoff.csv`, `record`
+check). The run record is [runs/reset-1.3.1.rst](runs/reset-1.3.1.rst). Release 1.3's figures are in its
+section.
 
 ## Targets and results
 
@@ -60,39 +62,39 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner 
 | Cells (synthesis) | 28,000 a lane, 16,000 top | 28,704 (1.3's edited netlist) | 23,974 own |
 | SRAM macros | 34 | 6 x 4 | 10 |
 | DRC, sign-off's sampled 10 um windows | no marker beyond a stock block's | 0 | 0 |
-| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | stopped unfinished (`drc-top-reset`) |
+| DRC, whole die, flow's deck in tiles (own check) | no marker outside the stock rules | 0 (74,596 markers, all in stock rules) | 0 (1,183,854 markers, all in stock rules; 1.3: 1,183,835) |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; ten planted faults fail the bench | 29 of 30, 20 of 20; three planted faults fail the bench |
 | Coverage, lines and branches | 90% | 99.0%, 98.3% | 99.4%, 98.8% |
 
 ## Closed and open
 
-Closed in the working checkout (release 1.3.1):
+Closed (release 1.3.1, its release run of commit 4302623):
 
-- txd_lane_reset and txd_top_reset, the release 1.3.1 configurations (locked limits unchanged, the patched
-  bench with the port reset test on its case folder, the final netlist proved against the fixed RTL and the
-  edited synthesized netlist): SIGNOFF PASS in their recorded runs, 30 and 31 checks, with `frozen`,
-  `equiv`, `rtl`, `crossings`, the lane's ten planted faults and the top's three.
+- `make signoff SIGNOFF_FLAGS=--release` from a clean clone: SIGNOFF PASS for `txd_lane` and `txd_top`
+  (release 1.2.1), `txd_lane_eco` and `txd_top_eco` (release 1.3), `txd_lane_reset` and `txd_top_reset`
+  (release 1.3.1), each `record` check finding the recorded figures again; the own checks of each release
+  pass; the 54 final files and stamps of releases 1.2.1 and 1.3 are unchanged by the release 1.3.1 steps.
+- txd_lane_reset and txd_top_reset (locked limits unchanged, the patched bench with the port reset test on
+  its case folder, the final netlist proved against the fixed RTL and the edited synthesized netlist): 31 and
+  32 checks, with `frozen`, `equiv`, `rtl`, `crossings`, the lane's ten planted faults and the top's three.
 - `frozen`: the lane against release 1.3's final netlist (ports, netlist, clock tree, logic), its layout files
   being release 1.3's; the top against release 1.3's DEF (ports, pins, pin order, outline, clock tree,
   placement), with the six cells of the edit added and none removed, resized or moved.
 - The port reset test: no transfer at the second `clk_core` edge after `rst_n` falls and no wrong texel, on
   the fixed RTL at two and one texel pipes and on the final netlists (`make reset-edge`, `make
-  reset-edge-netlists`); on release 1.3's RTL and netlists it fails with 36 transfers and 7 wrong texels, and
-  each of the three faults fails it on its own port alone.
+  reset-edge-netlists`); on release 1.3's netlists it fails with 36 transfers and 7 wrong texels (on release
+  1.3's RTL too, `make reset-edge-before`, run in the working checkout), and each of the three faults fails it
+  on its own port alone.
 - The own checks on the 1.3.1 layouts (`make reset-own-checks`): floorplan and scan targets, scan shift
   through every chain, four-state, Vt mix (no SLVT), flat timing. `make reset-boundary-timing` passes: every
   lane pin within 1.07 ps of flat timing.
-- `make handoff HANDOFF_UPDATE=1` wrote release 1.3.1's 37 views into `handoff/manifest.tsv`. The lane's 18
-  views, rebuilt here from an empty build folder, compare equal to release 1.3's entries.
-- Releases 1.2.1 and 1.3 stay as released: `make signoff` sums their final files and stamps before the
-  release 1.3.1 steps and checks them after.
+- Whole-die DRC: the lane (`make eco-drc-lane`) 74,596 markers and the top (`make reset-drc-reuse-top`,
+  the lane's sealed run reused) 1,183,854 markers, all in stock rules.
+- `make reset-analyses`: hold margin asks 12 ps at both levels; inventory and clock skew as on release 1.3.
+- `make handoff`: the 37 views of release 1.3.1 match `handoff/manifest.tsv`.
 
 Open and known weaknesses:
 
-- Release 1.3.1 has had no `make signoff` run from a clean checkout and no release hand-off; it is not signed
-  off until they pass (`signoff/pending`, row `release-1.3.1`).
-- The whole-die DRC of release 1.3.1's top was stopped unfinished, at 168 of its 242 tiles, so that the work
-  could land (`drc-top-reset`); sign-off's sampled DRC passed on 248 of its 1,240 windows.
 - In the ECO stage's own timing the gate left `req_ready`'s output path +26.9 ps: the released flow reaches
   that port through five buffers over 81 um, and the gate, which must stand after the last of the units' own
   loads, adds about 50 ps there on the slow output of a shared repeater. Sign-off, whose port budgets count
@@ -100,6 +102,11 @@ Open and known weaknesses:
 - The three handshake outputs are no longer single flops but an AND of the unit's flop and the core's reset
   register. The reset register samples the asynchronously asserted reset level, as before, and now reaches
   these ports through one gate one edge earlier than through the units' flops.
+- The layout stamp of release 1.3.1's top (`eco/reset_stages.mk`) names the two SRAM macros' Liberty
+  files by their bare names, so it reads the lane's Liberty but not theirs (the release run's log shows
+  `cat: fakeram7_64x28: No such file or directory`); a change to those kit files would not redo the layout.
+- `make reset-drc-diff` (the top's markers against release 1.3's, marker by marker) was not run: release
+  1.3's top whole-die report is not in the release build folder. The totals are compared in the targets table.
 - The port reset test's L1 answers misses taken from the second edge after `rst_n` falls, at 156 to 164
   cycles; at 60 cycles such a late fill lands inside the tag sweep and is dropped on both releases. The
   bench's locked port checker still checks the handshake outputs only from the third edge after `rst_n`
@@ -122,7 +129,7 @@ Open and known weaknesses:
 
 ## Release 1.3.1
 
-Release 1.3.1 is the port reset ECO on release 1.3 ([runs/reset-1.3.1.rst](runs/reset-1.3.1.rst)). The RTL
+Release 1.3.1 is commit 4302623, the port reset ECO on release 1.3 ([runs/reset-1.3.1.rst](runs/reset-1.3.1.rst)). The RTL
 change (`eco/reset.patch`) gates the three ports with the inverse of `core_rst` in `txd_top`; the units keep
 their own flops, so their behaviour at the reset is release 1.3's. The test (`eco/reset_tests.patch`) offers a
 group, a beat and eight misses at a minimum-length `rst_n` in twelve phases of both clocks, counts transfers at
@@ -140,7 +147,9 @@ and a repeater east.
 | Power at the workload | 37.571 mW | 37.571 mW | 198.925 mW | 198.925 mW |
 | Sign-off's cell area | 5,253 um2 | 5,253 um2 | 5,971 um2 | 5,972 um2 |
 | Wire length | 381,598 um | 381,598 um | 479,592 um | 480,047 um |
-| Whole-die DRC markers, all in stock rules | 74,596 | 74,596 | 1,183,835 | stopped unfinished |
+| Whole-die DRC markers, all in stock rules | 74,596 | 74,596 | 1,183,835 | 1,183,854 |
+| Hold margin asked (`make hold-margin`) | 12 ps | 12 ps | 14 ps | 12 ps |
+| Top's register skew SS / FF (`make clock-skew`) | | | 61.0 / 41.6 ps | 61.0 / 41.6 ps |
 
 Release 1.3.1 is rebuilt from its commit, cloned beside the locked limits with an empty build folder: `make
 signoff SIGNOFF_FLAGS=--release` rebuilds and signs off releases 1.2.1 and 1.3, then builds and signs off
